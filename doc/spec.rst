@@ -1,0 +1,337 @@
+mildenhall-cps specification
+============================
+
+mildenhall-cps is the coarse-pixel attribute setup block of the GPU's variable-rate-shading pixel front end. It
+takes one coarse quad per cycle from the rasterizer, finds an evaluation position in each of the quad's four coarse
+pixels, evaluates the primitive's 1/w plane and two barycentric planes there in FP32, divides by 1/w to get
+perspective-correct barycentrics, and returns them with their coarse derivatives to the shader dispatcher. The GPU
+carries eight of these blocks, one per raster engine. The block runs at 1.2 GHz (833 ps) on ASAP7.
+
+The block has two levels. ``cps_top`` holds the SRAMs, the ingress, the feeder, the collector and the APB target.
+Eight copies of one hardened tile, ``cps_tile``, do the arithmetic. The ports, the register map and everything else
+seen from outside are given in the interface document (doc/interface.rst). This document gives the data flow, the
+formats, the exact arithmetic and the implementation plan.
+
+Data flow
+---------
+
+A quad is accepted at the north edge and registered. In the next cycle its primitive index reads the 512-bit
+record from the primitive buffer, and its rate, MSAA mode and the active table bank read one 1,024-bit row of the
+sample-position tables. The feeder then sends the quad, its record and its table row to one tile. Tiles are served
+in turn, one per accepted quad, in the order west 0, east 0, west 1, east 1, ..., east 3, so each tile receives a
+quad at most once every eight cycles and each side's bus carries at most one quad every two cycles. A side's bus
+therefore sends each quad in two beats over 847 wires.
+
+The tile spends the next eight cycles searching the samples of the four coarse pixels, 32 samples per cycle. For
+each coarse pixel it then tests the mean of the covered samples against the three edges, picks the evaluation
+position, evaluates the three planes, takes the reciprocal of the 1/w plane and multiplies both barycentric planes
+by it. The derivatives are taken across coarse pixels 0, 1 and 2. The tile's output register feeds its side's
+result bus through an OR gate in the south strip, and the collector registers the OR of both sides. Because every
+quad takes the same number of cycles and at most one quad enters per cycle, results leave in acceptance order, one a
+cycle at most, without arbitration. The shader dispatcher cannot stall, so nothing in the block ever stalls once a
+quad is accepted.
+
+A record write and an APB table access each take one SRAM slot. The block makes that slot by holding
+``quad_ready`` low for one cycle, so the throughput is one quad per cycle less one per record written or table
+access made.
+
+Formats
+-------
+
+Coarse pixels and samples
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A quad is a 2 x 2 block of coarse pixels. Coarse pixel ``c`` (0 to 3) lies at column ``c % 2`` and row ``c / 2``,
+so 0 is top left, 1 top right, 2 bottom left and 3 bottom right. Each coarse pixel is ``W x H`` pixels, given by the
+rate code, and each pixel holds ``M`` samples, given by the MSAA code.
+
+=========== ====== ====== ====== ====== ====== ====== ====== ==========
+rate code    0      1      2      3      4      5      6      7
+=========== ====== ====== ====== ====== ====== ====== ====== ==========
+W x H        1x1    1x2    2x1    2x2    2x4    4x2    4x4    (4x4)
+=========== ====== ====== ====== ====== ====== ====== ====== ==========
+
+Code 7 is reserved. It is processed as 4x4 and flagged as illegal in the result. MSAA code ``m`` gives
+``M = 2^m`` samples a pixel (1, 2, 4, 8).
+
+A coarse pixel holds ``N = W * H * M`` samples. Rates above 64 samples (4x4 with 8x, and code 7 with 8x) are
+illegal: only samples 0 to 63 are used and the result is flagged. In what follows ``N`` means ``min(W * H * M, 64)``.
+Sample ``k`` of a coarse pixel lies in pixel ``p = k / M`` of that coarse pixel, at pixel column ``px = p % W`` and
+row ``py = p / W``. Coverage bits of samples ``k >= N`` are ignored.
+
+The coarse pixel's origin in pixels is ``ox = quad_x + (c % 2) * W`` and ``oy = quad_y + (c / 2) * H``, where
+``quad_x`` and ``quad_y`` give the quad's top-left pixel.
+
+Quad
+~~~~
+
+=================== ======= ================================================================
+field               bits    meaning
+=================== ======= ================================================================
+``quad_x``          12      top-left pixel column
+``quad_y``          12      top-left pixel row
+``quad_rate``       3       rate code
+``quad_msaa``       2       MSAA code
+``quad_prim``       8       primitive index, the record to use
+``quad_cover``      256     bit ``64c + k`` set when sample ``k`` of coarse pixel ``c`` is covered
+=================== ======= ================================================================
+
+The quad is 293 bits in all.
+
+Primitive record
+~~~~~~~~~~~~~~~~
+
+A record holds three edge functions and three planes. Edge ``e`` (0 to 2) is ``E(X, Y) = A*X + B*Y + C``, in two's
+complement, where ``X`` and ``Y`` are absolute positions in 1/16 pixel. Each plane is ``P(x, y) = A*x + B*y + C``
+in FP32, where ``x`` and ``y`` are in pixels. Plane 0 is 1/w (``Q``), planes 1 and 2 are the two barycentrics
+divided by w (``P1``, ``P2``).
+
+=============== ============ ==========================================
+bits            field        format
+=============== ============ ==========================================
+72e+15 : 72e    edge e, A    signed 16 bits
+72e+31 : 72e+16 edge e, B    signed 16 bits
+72e+71 : 72e+32 edge e, C    signed 40 bits
+247 : 216       Q.A          FP32
+279 : 248       Q.B          FP32
+311 : 280       Q.C          FP32
+343 : 312       P1.A         FP32
+375 : 344       P1.B         FP32
+407 : 376       P1.C         FP32
+439 : 408       P2.A         FP32
+471 : 440       P2.B         FP32
+503 : 472       P2.C         FP32
+511 : 504       reserved     stored, never read
+=============== ============ ==========================================
+
+Sample-position table row
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row holds 64 entries of 14 bits. Entry ``k`` is bits ``14k+13 : 14k`` of the 1,024-bit row, and bits
+``1023 : 896`` are stored but never read. Rows are addressed by ``{bank, rate code, MSAA code}``, that is row
+``32*bank + 4*rate + msaa``, two banks of 32 rows.
+
+============ ========= ===================================================================
+entry bits   field     meaning
+============ ========= ===================================================================
+3 : 0        offx      sample offset within its pixel, in 1/16 pixel, from the pixel's left
+7 : 4        offy      sample offset within its pixel, in 1/16 pixel, from the pixel's top
+13 : 8       rank      rank of the sample by distance from the coarse pixel's center
+============ ========= ===================================================================
+
+Software writes ranks so that lower means nearer. The block does not check them; with equal ranks the lower sample
+index wins.
+
+Result
+~~~~~~
+
+================ =================================================================
+bits             field
+================ =================================================================
+64c+31 : 64c     b1 of coarse pixel c (FP32), c = 0 to 3
+64c+63 : 64c+32  b2 of coarse pixel c (FP32)
+287 : 256        ddx b1, b1 of coarse pixel 1 less b1 of coarse pixel 0
+319 : 288        ddx b2
+351 : 320        ddy b1, b1 of coarse pixel 2 less b1 of coarse pixel 0
+383 : 352        ddy b2
+395 : 384        quad_x
+407 : 396        quad_y
+410 : 408        quad_rate
+412 : 411        quad_msaa
+420 : 413        quad_prim
+424 : 421        snapped, bit c set when coarse pixel c was snapped to a sample
+428 : 425        empty, bit c set when coarse pixel c has no covered sample
+429              illegal: reserved rate code, or more than 64 samples a coarse pixel
+447 : 430        zero
+================ =================================================================
+
+Broadcast payload
+~~~~~~~~~~~~~~~~~
+
+The feeder sends a 1,693-bit payload ``P`` to a tile, beat 0 carrying ``P[846:0]`` and beat 1 carrying
+``P[1692:847]`` on ``bc_data[845:0]`` (``bc_data[846]`` is zero in beat 1).
+
+============= =====================================
+bits of P     contents
+============= =====================================
+11 : 0        quad_x
+23 : 12       quad_y
+26 : 24       quad_rate
+28 : 27       quad_msaa
+36 : 29       quad_prim
+292 : 37      quad_cover
+1188 : 293    table row bits 895 : 0
+1692 : 1189   record bits 503 : 0
+============= =====================================
+
+Arithmetic
+----------
+
+Every result is bit-exact. The reference model (model/) is the executable form of this section.
+
+Sample search
+~~~~~~~~~~~~~
+
+A covered sample is one whose coverage bit is set and whose index is below ``N``. Sample ``k`` lies at
+``sx = 16*px + offx`` and ``sy = 16*py + offy`` from the coarse pixel's origin, in 1/16 pixel (0 to 63). For each
+coarse pixel the search gives the count ``n`` of covered samples, the sums ``Sx`` and ``Sy`` of their ``sx`` and
+``sy``, and the covered sample of lowest rank (the lowest index among equal ranks).
+
+Edge test
+~~~~~~~~~
+
+The mean of the covered samples is inside edge ``e`` when ``E_e`` at the mean is not negative. The tile tests this
+exactly, without dividing, on the sums:
+
+``T_e = n * E_e(16*ox, 16*oy) + A_e*Sx + B_e*Sy >= 0``
+
+which is ``n`` times ``E_e`` at the mean. A coarse pixel is inside when all three tests pass. The test is done on
+the exact mean, not on the rounded position that follows. All of it is exact integer arithmetic, and ``T_e`` fits in
+49 bits signed.
+
+Evaluation position
+~~~~~~~~~~~~~~~~~~~
+
+The evaluation position is given relative to the coarse pixel's origin in 1/256 pixel, ``(mx, my)``:
+
+- inside, ``n > 0``: the mean, rounded down, ``mx = floor(16*Sx / n)``, ``my = floor(16*Sy / n)``;
+- outside, ``n > 0``: the covered sample of lowest rank, ``mx = 16*sx``, ``my = 16*sy``, and ``snapped`` is set;
+- ``n = 0``: the coarse pixel's center, ``mx = 128*W``, ``my = 128*H``, and ``empty`` is set.
+
+The position in pixels is ``x = ox + mx/256`` and ``y = oy + my/256``. Both are exact in FP32, since ``256*ox + mx``
+is below ``2^21``.
+
+Planes, reciprocal and products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each coarse pixel, with ``fmul``, ``fadd`` and ``frcp`` as defined below:
+
+- ``q = fadd(fadd(fmul(Q.A, x), fmul(Q.B, y)), Q.C)``, and ``p1`` and ``p2`` alike from ``P1`` and ``P2``;
+- ``r = frcp(q)``;
+- ``b1 = fmul(p1, r)`` and ``b2 = fmul(p2, r)``.
+
+The derivatives are ``ddx b1 = fadd(b1[1], -b1[0])``, ``ddy b1 = fadd(b1[2], -b1[0])`` and the same for ``b2``,
+where ``-v`` flips bit 31. Every operation rounds on its own, in the order written.
+
+FP32 rules
+~~~~~~~~~~
+
+All FP32 values are IEEE 754 binary32, rounded to nearest even, with these rules:
+
+- Denormal inputs are read as zero of the same sign.
+- Any NaN input, and every invalid operation (``Inf - Inf``, ``0 * Inf``), gives the canonical NaN ``0x7FC00000``.
+- A finite result is the exact result rounded to 24 significant bits with an unbounded exponent. If the rounded
+  magnitude is ``2^128`` or more, the result is infinity of that sign. If it is below ``2^-126``, the result is zero
+  with the sign of the exact result (flush after rounding).
+- ``fmul``: the sign is the XOR of the signs, for zeros and infinities too.
+- ``fadd``: an exact zero sum is ``+0``, except ``(-0) + (-0) = -0``. A zero operand returns the other operand.
+- ``frcp``: ``1/x`` correctly rounded by the rules above. ``frcp(+-0) = +-Inf`` and ``frcp(+-Inf) = +-0``.
+  Denormal ``x`` counts as zero.
+
+So a zero 1/w plane gives infinite reciprocals, and the products are then NaN or infinite. The block passes these
+through. It does not treat them as errors.
+
+Tile
+----
+
+Units
+~~~~~
+
+================ ===============================================================================================
+unit             job
+================ ===============================================================================================
+capture          two-beat capture of the payload at the bc_* pins, and a hold copy for the quad's eight cycles
+sample search    ``SEARCH_WIDTH`` lanes, sums, count and lowest-rank covered sample, one half coarse pixel a cycle
+edge test        ``E_e`` at each coarse pixel's origin, and the three ``T_e`` tests on the sums
+mean and snap    the two divisions ``16*S/n`` and the choice of mean, snapped sample or center
+plane evaluation two plane units, each ``fadd(fadd(fmul, fmul), C)``
+reciprocal       one ``frcp`` unit
+perspective mul  one ``fmul`` unit, ``b1`` then ``b2`` of each coarse pixel
+derivatives      one ``fadd`` unit for the four differences
+output           result assembly, the output register at the tr_* pins, and the idle clock gate
+================ ===============================================================================================
+
+One tile finishes one quad every eight cycles, so the FP32 units are shared. A coarse pixel leaves the search every
+two cycles. Its three plane evaluations take two plane units for two cycles (``q`` on unit 0 in the first cycle,
+``p1`` on unit 1 in the first, ``p2`` on unit 0 in the second), the reciprocal unit takes one ``q`` every two
+cycles, and the perspective multiplier takes ``b1`` and ``b2`` in consecutive cycles. ``SEARCH_WIDTH`` is a package
+parameter. The RTL supports 32 and 64 and rejects any other value at elaboration. At 64 the search takes a whole
+coarse pixel in one cycle and stays idle in the next, so the schedule after it is the same.
+
+Every arithmetic pipeline register is named ``<unit>_s<N>_<signal>``. No pipeline register drives more than 24 sinks,
+so registers that feed whole multiplier or search trees (plane coefficients, the reciprocal, the captured coverage,
+the search's select lines) are duplicated in the RTL.
+
+Clock gate
+~~~~~~~~~~
+
+Each tile has one clock gate at its clock root. It is enabled by the tile's pipeline occupancy (including the output
+register's valid bit, so the output clears after the last result), by the tile's reset, by the registered wake-up,
+and by ``test_mode``. The wake-up register and the gate itself run on the ungated clock. The feeder raises a tile's
+``bc_wake`` one cycle before beat 0, because the gate is clocked earlier than the tile's registers by the tile's
+tree delay and a select that arrives in the same cycle would miss it.
+
+Top
+---
+
+======================= ====================================================================================
+unit                    job
+======================= ====================================================================================
+ingress                 quad and record input registers, registered ``quad_ready`` and ``prim_ready``
+write buffer            one record, written in the slot that the held-off quad frees, with a bypass
+primitive buffer        four ``fakeram_256x128`` as 256 records of 512 bits (record bits 128j+127 : 128j in j)
+sample tables           four ``fakeram7_64x256`` as 64 rows of 1,024 bits (row bits 256j+255 : 256j in j)
+APB target              registers, row staging, table commands and the bank select, crossings to ``clk``
+feeder                  tile order, side payload registers, two-beat side buses, wake-ups and selects
+collector               output register of the OR of both sides' result buses
+reset                   synchronizers for ``rst_n`` and ``presetn``, followed by two plain stages
+======================= ====================================================================================
+
+The SRAMs, the clock gates and the synchronizers sit behind wrappers (``cps_sram_256x128``, ``cps_sram_64x256``,
+``cps_clock_gate``, ``cps_sync``).
+
+Timing of a quad at the top, counted in clock edges from the edge ``E0`` that accepts it: the SRAMs take the
+address at ``E1``; beat 0 is in the side's bus register at ``E2`` and is captured by the tile at ``E3``; beat 1
+follows at ``E3`` and ``E4``. The tile's ``bc_wake`` is launched at ``E1``.
+
+A record accepted at ``E`` is written at ``E+2``, in the slot of the quad that could not be accepted at ``E+1``.
+``prim_ready`` is low in the cycle after an accepted record, so the write buffer needs one entry. A quad accepted at
+the same edge as a record, for the same index, takes the buffered record (write first). Any later quad reads the
+SRAM, which then holds it. The write buffer's control uses the reset two cycles late, so every accepted record is
+written even if ``rst_n`` asserts at once.
+
+Clocks, resets and modes
+------------------------
+
+========= ========= ============ =============================================
+clock     port      period       domain
+========= ========= ============ =============================================
+clk       clk       0.833 ns     quads, tables, tiles, results
+pclk      pclk      5.0 ns       APB, asynchronous to clk
+========= ========= ============ =============================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode``
+high. The design has full scan, and no chain mixes clocks. ASAP7's scan flops have no asynchronous reset, so
+datapath registers have no reset and control registers use a synchronous reset. Only the synchronizers use
+asynchronous reset flops. Each synchronizer's output passes through two plain flops on the same clock, and every
+synchronous reset and clock-gate enable is taken from the second, so that both assertion and release of a reset are
+timed.
+
+``rst_n`` resets the ``clk`` domain alone and ``presetn`` the ``pclk`` domain alone. What each does at the ports is
+in the interface document. The table bank select has its master copy in the APB registers and a copy in the ``clk``
+domain. Whichever domain is reset alone reloads its copy from the other one, and the default bank 0 is used only when
+both domains have been reset.
+
+Crossings use a four-phase request and acknowledge handshake with held data. The request is synchronized into
+``clk``, the acknowledge into ``pclk``, and the data is held stable from before the request until after the
+acknowledge.
+
+Verification
+------------
+
+The reference model (model/) is written from this specification and generates each bench run's stimulus and expected
+results into tests/cases/. The self-checking bench (tb/) is written from this specification too. It checks every
+result and that every quad's latency is the same. The sustained workload prints ``FIGURE quad_throughput`` and
+``FIGURE latency_cycles``. Other runs cover each reset alone in mid-traffic, collisions of records and quads on one
+index, APB table read-back and rewrites under traffic with a bank switch, sparse traffic in which every tile goes
+idle, APB errors and the arithmetic's special cases.
