@@ -113,6 +113,7 @@ address   register      access contents
 - A write to TABLE_CMD completes when the command has been done in the compute domain. Quads accepted after it
   completes see the new part, those accepted before it started see the old one, and each quad in between sees
   either, whole. A read leaves the part in TABLE_DATA.
+- Bits that the table does not name read as zero. TABLE_CMD compares the whole 32-bit word, so 0x101 is an error.
 - A TABLE_CMD write with a value other than 1 or 2 completes with ``apb_pslverr`` and does nothing.
 - A TABLE_CMD write while the compute domain is not ready completes with ``apb_pslverr`` and does nothing. If
   ``rst_n`` asserts while a command is in progress, the access completes with ``apb_pslverr`` and the part holds
@@ -124,18 +125,22 @@ address   register      access contents
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously to its own clock inside the block. No port accepts
-a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and released synchronously to its own clock inside the block. ``rst_n`` must
+stay low for at least 8 ``clk`` cycles and ``presetn`` for at least 2 ``pclk`` cycles. No port accepts a transfer
+while the logic behind it is in reset.
 
 ``rst_n`` alone (compute domain):
 
 - ``quad_ready``, ``prim_ready`` and ``res_valid`` are low, and ``res_data`` is zero, from a few cycles after
   ``rst_n`` falls until the compute domain is ready again.
-- Quads in flight are dropped: no result appears for any quad whose result had not left before the reset.
+- The reset reaches the logic within 4 cycles of ``rst_n`` falling. A result due in those cycles may still appear.
+  Every other quad in flight is dropped, and no result appears for it.
 - Records already accepted are written. The primitive buffer and the tables keep their contents.
 - After release, the compute domain reloads the bank select from CTRL before ``quad_ready`` rises. So a compute-domain
   reset never moves quads to a bank that software is rewriting.
 - APB accesses that need the compute domain end as the APB section says. CTRL can still be written.
+- If the compute domain leaves reset while the APB domain is still in reset or recovery, ``quad_ready`` stays low
+  until the APB domain has recovered and sent its bank, which is then 0, because both domains were reset.
 
 ``presetn`` alone (APB domain):
 

@@ -51,13 +51,14 @@ rate code    0      1      2      3      4      5      6      7
 W x H        1x1    1x2    2x1    2x2    2x4    4x2    4x4    (4x4)
 =========== ====== ====== ====== ====== ====== ====== ====== ==========
 
-Code 7 is reserved. It is processed as 4x4 and flagged as illegal in the result. MSAA code ``m`` gives
+Code 7 is reserved. It is processed as 4x4, reads its own table row and is flagged as illegal in the result. MSAA code ``m`` gives
 ``M = 2^m`` samples a pixel (1, 2, 4, 8).
 
 A coarse pixel holds ``N = W * H * M`` samples. Rates above 64 samples (4x4 with 8x, and code 7 with 8x) are
 illegal: only samples 0 to 63 are used and the result is flagged. In what follows ``N`` means ``min(W * H * M, 64)``.
 Sample ``k`` of a coarse pixel lies in pixel ``p = k / M`` of that coarse pixel, at pixel column ``px = p % W`` and
-row ``py = p / W``. Coverage bits of samples ``k >= N`` are ignored.
+row ``py = p / W``. Coverage bits and table entries of samples ``k >= N`` are ignored, so they never affect a
+result.
 
 The coarse pixel's origin in pixels is ``ox = quad_x + (c % 2) * W`` and ``oy = quad_y + (c / 2) * H``, where
 ``quad_x`` and ``quad_y`` give the quad's top-left pixel.
@@ -224,7 +225,8 @@ All FP32 values are IEEE 754 binary32, rounded to nearest even, with these rules
   magnitude is ``2^128`` or more, the result is infinity of that sign. If it is below ``2^-126``, the result is zero
   with the sign of the exact result (flush after rounding).
 - ``fmul``: the sign is the XOR of the signs, for zeros and infinities too.
-- ``fadd``: an exact zero sum is ``+0``, except ``(-0) + (-0) = -0``. A zero operand returns the other operand.
+- ``fadd``: an exact zero sum is ``+0``, except ``(-0) + (-0) = -0``, so ``(+0) + (-0) = +0``. Otherwise a zero
+  operand returns the other operand, after its denormal flush.
 - ``frcp``: ``1/x`` correctly rounded by the rules above. ``frcp(+-0) = +-Inf`` and ``frcp(+-Inf) = +-0``.
   Denormal ``x`` counts as zero.
 
