@@ -1,0 +1,34 @@
+// Collector: output register of the OR of both sides' result chains
+module cps_collector
+  import cps_pkg::*;
+  import cps_top_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic [CHAIN_BITS-1:0]  chain_west,
+  input  logic [CHAIN_BITS-1:0]  chain_east,
+  output logic                   res_valid,
+  output logic [RESULT_BITS-1:0] res_data
+);
+
+  logic reset_late_n;
+
+  // res_valid sees the reset one cycle after the tiles do. A result that a tile still presents at the edge where
+  // the tiles' reset takes effect then leaves whole, and res_data is zero whenever res_valid is low.
+  always_ff @(posedge clk) begin
+    reset_late_n <= reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_late_n) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= chain_west[RESULT_BITS] | chain_east[RESULT_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_data <= chain_west[RESULT_BITS-1:0] | chain_east[RESULT_BITS-1:0];
+  end
+
+endmodule
