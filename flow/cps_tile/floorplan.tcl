@@ -1,0 +1,61 @@
+# cps_tile floorplan: core, rows, tracks, scan flops, taps and pins
+source flow/cps_tile/setup.tcl
+source flow/common/scan.tcl
+source flow/common/save.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# cell area once every flop is a scan flop
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [$db findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# core: 70 um wide for the broadcast pins, as tall as 60% utilization needs, in an even number of rows
+set utilization 0.60
+set site_width 0.054
+set row_height 0.270
+set sites 1296
+set rows [expr {2 * int(ceil($cell_area / $utilization / ($sites * $site_width) / $row_height / 2))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+# Pin bands on the north and south edges lie outside the core, so no strap or cell reaches the pins. Margins are
+# multiples of 1.08 um, on the site, row and M1 track grids.
+set side_margin 1.08
+set pin_band 2.16
+set die_width [expr {$core_width + 2 * $side_margin}]
+set die_height [expr {$core_height + 2 * $pin_band}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $side_margin $pin_band [expr {$side_margin + $core_width}] [expr {$pin_band + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+puts "core [format %.3f $core_width] x [format %.3f $core_height] um, $rows rows, cells [format %.1f $cell_area] um2"
+
+# full scan, four chains stitched after global placement
+puts "scan flops: [swap_scan_flops scan_en]"
+
+# well taps, also as end caps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# routing layers: M6 is the tile's top layer
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# pins
+# The broadcast needs more places than M5 alone has on the north edge. Three tracks between pins on M3 and M5
+# give about 1,100 places, more than M3 alone holds, so both layers are used.
+set middle [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* test_mode bc_wake bc_sel}] \
+    -region top:[expr {$middle - 5}]-[expr {$middle + 5}]
+set_io_pin_constraint -pin_names [get_ports bc_data*] -region top:*
+set_io_pin_constraint -pin_names [get_ports tr_*] -region bottom:*
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 3 -min_distance_in_tracks -corner_avoidance $side_margin
+
+save_stage floorplan

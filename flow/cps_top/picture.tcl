@@ -1,0 +1,18 @@
+# Picture of cps_top from its DEF
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MEMORY_LEFS) {
+    read_lef $lef
+}
+read_lef $::env(VIEWS)/cps_tile.lef
+read_def $::env(DEF)
+
+# cells, macros and fences, without the power grid, taps and routing
+save_image -resolution 0.15 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} -display_option [list "Shape Types/Routing/*" false] \
+    -display_option {Misc/Regions true} [file normalize $::env(IMAGE)]

@@ -1,0 +1,48 @@
+# Views, design and constraints of cps_top, read at the start of every stage
+set platform $::env(PLATFORM_DIR)
+set views $::env(VIEWS)
+
+# corners: slow for setup, fast for hold
+define_corners slow fast
+set families {{AO 211120 .lib.gz} {INVBUF 220122 .lib.gz} {OA 211120 .lib.gz} {SEQ 220123 .lib} {SIMPLE 211120 .lib.gz}}
+foreach vt {RVT LVT SLVT} {
+    foreach family $families {
+        lassign $family name date suffix
+        read_liberty -corner slow $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}_SS_nldm_${date}${suffix}
+        read_liberty -corner fast $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}_FF_nldm_${date}${suffix}
+    }
+}
+
+# memories: one typical view for both corners, derated in the constraints
+foreach library $::env(MEMORY_LIBS) {
+    read_liberty -corner slow $library
+    read_liberty -corner fast $library
+}
+
+# tile: the early views written from its database
+read_liberty -corner slow $views/cps_tile.slow.lib
+read_liberty -corner fast $views/cps_tile.fast.lib
+
+# design: the netlist for the floorplan, the last stage's database after it
+if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach lef $::env(MEMORY_LEFS) {
+        read_lef $lef
+    }
+    read_lef $views/cps_tile.lef
+    read_verilog $::env(NETLIST)
+    link_design cps_top
+}
+
+read_sdc $::env(SDC)
+
+# wire values of the kit
+source $platform/setRC.tcl
+
+# Flops with Q and the scan flops stay out, as in synthesis, and no clock gate is added. SLVT waits for timing repair.
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
