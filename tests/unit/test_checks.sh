@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# The project's own checks each fail on a bad case
+set -uo pipefail
+
+cd "$(dirname "$0")/../.."
+build=build/checks
+cases=tests/cases/checks
+mkdir -p "$build"
+export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+
+# router session as the tools' include gives it
+router=$(make --no-print-directory -s -f tools/tools.mk --eval 'router-command: ; @echo $(ROUTER_RUN)' router-command)
+read -r -a router <<< "$router"
+
+failures=0
+
+# The command must exit non-zero and end its output with a line that matches the pattern.
+expect_failure() {
+  local label=$1 pattern=$2 log=$build/$1.log
+  shift 2
+  if "$@" > "$log" 2> "$log.stderr"; then
+    echo "not ok  $label: passed on its bad case (see $log)"
+    failures=$((failures + 1))
+  elif ! tail -n 1 "$log" | grep -Eq "$pattern"; then
+    echo "not ok  $label: failed, but not as expected: $(tail -n 1 "$log") (see $log)"
+    failures=$((failures + 1))
+  else
+    echo "ok      $label: $(tail -n 1 "$log")"
+  fi
+}
+
+# fan-out: 25 sinks through an inverter and two buffers, the scan input aside
+INPUT=$cases/fanout_case.v TOP=fanout_case \
+  expect_failure fanout '^FAIL fanout 25$' "${router[@]}" signoff/scripts/check_fanout.tcl
+
+# stages: two adder stages of one inverter or none
+INPUT=$cases/stages_case.v TOP=stages_case SDC=$cases/stages_case.sdc \
+  expect_failure stages '^FAIL stages [0-9.]+%$' "${router[@]}" signoff/scripts/check_stages.tcl
+
+# threshold voltage: two SLVT cells of three
+INPUT=$cases/vt_case.v TOP=vt_case \
+  expect_failure slvt '^FAIL slvt 66\.67%$' "${router[@]}" signoff/scripts/check_vt.tcl
+
+# a database that is not there
+for check in fanout:check_fanout stages:check_stages slvt:check_vt; do
+  INPUT=$build/missing.odb \
+    expect_failure "${check%%:*}_missing" "^FAIL ${check%%:*} unmeasured$" "${router[@]}" "signoff/scripts/${check#*:}.tcl"
+done
+
+# four-state run: the APB target's ready and error outputs lose their reset in a copy of the RTL
+copy=$build/xcheck_no_reset
+rm -rf "$copy"
+mkdir -p "$copy"
+cp -r rtl "$copy/rtl"
+if patch --quiet -p1 -d "$copy" < $cases/xcheck_no_reset.patch; then
+  expect_failure xcheck '^FAIL xcheck [1-9][0-9]*$' \
+    make --no-print-directory -f tools/xcheck.mk xcheck XCHECK_RTL="$copy/rtl" XCHECK_DIR="$copy/run"
+  if ! grep -q '^unknown apb_pready' "$build/xcheck.log"; then
+    echo "not ok  xcheck: apb_pready was not reported unknown"
+    failures=$((failures + 1))
+  fi
+else
+  echo "not ok  xcheck: the patch no longer applies to rtl/"
+  failures=$((failures + 1))
+fi
+
+if [ "$failures" -gt 0 ]; then
+  echo "test_checks: $failures cases did not fail as expected"
+  exit 1
+fi
+echo "test_checks: every check failed on its bad case, as expected"
