@@ -101,3 +101,6 @@ clean-top:
 
 # the top through global route
 include flow/cps_top/rules.mk
+
+# bench runs in the simulator and in Verilator
+include tools/bench.mk

@@ -426,15 +426,27 @@ class Run:
         cover = random_coverage(self.rng, rate, msaa, noise)
         return quad_near(self.rng, self.triangles[prim], prim, rate, msaa, cover)
 
-    def traffic(self, count, combinations, prims, record_every=None, noise=False):
-        """Back-to-back quads, with a new record about every record_every quads."""
+    def traffic(self, count, combinations, prims, record_every=None, noise=False, paired=False):
+        """Back-to-back quads, with a new record about every record_every quads.
+
+        A paired record is offered in the same cycle as the next quad, as a rasterizer under full load does, so it
+        costs one quad slot; otherwise it is offered alone and costs two."""
         until_record = record_every and self.rng.randrange(record_every // 2, record_every * 3 // 2)
+        pending = None
         for _ in range(count):
-            self.quad(self.random_quad(combinations, prims, noise))
+            if pending is None:
+                self.quad(self.random_quad(combinations, prims, noise))
+            else:
+                record_bits, triangle = triangle_record(self.rng)
+                self.quad_and_record_on(self.rng.choice(prims), pending, record_bits, triangle, combinations)
+                pending = None
             if record_every:
                 until_record -= 1
                 if until_record == 0:
-                    self.new_record(self.rng.choice(prims))
+                    if paired:
+                        pending = self.rng.choice(prims)
+                    else:
+                        self.new_record(self.rng.choice(prims))
                     until_record = self.rng.randrange(record_every // 2, record_every * 3 // 2)
 
     def quad_and_record_on(self, prim, index, record_bits, triangle, combinations):
@@ -555,7 +567,7 @@ def run_workload():
     for index in prims:
         run.new_record(index)
     run.wait(1)
-    run.traffic(1500, LEGAL_COMBINATIONS, prims, record_every=20)
+    run.traffic(1500, LEGAL_COMBINATIONS, prims, record_every=20, paired=True)
     return run
 
 
@@ -742,7 +754,7 @@ def run_reset_clk():
     run.traffic(100, combinations, prims, record_every=20)
 
     run.apb_wait(2)
-    run.apb_read(STATUS, BANK_ACTIVE | COMPUTE_READY, BANK_ACTIVE | COMPUTE_READY)
+    run.apb_poll(STATUS, BANK_ACTIVE | COMPUTE_READY, BANK_ACTIVE | COMPUTE_READY)
     run.apb_read(CTRL, 1)
     return run
 
@@ -834,7 +846,7 @@ def run_apb_errors():
     run.apb_read(0xFFC, 0, error=True)
     run.apb_write(0x800, 0xFFFFFFFF, error=True)
     run.apb_write(STATUS, ALL_BITS, error=True)
-    run.apb_read(STATUS, COMPUTE_READY, BANK_ACTIVE | COMPUTE_READY)
+    run.apb_poll(STATUS, COMPUTE_READY, BANK_ACTIVE | COMPUTE_READY)
 
     # Address bits 1:0 are ignored
     row = table_row_address(1, 6, 0)
