@@ -264,6 +264,36 @@ Every arithmetic pipeline register is named ``<unit>_s<N>_<signal>``. No pipelin
 so registers that feed whole multiplier or search trees (plane coefficients, the reciprocal, the captured coverage,
 the search's select lines) are duplicated in the RTL.
 
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The latency ``L`` is 34 cycles: ``res_valid`` is high after edge ``E0+34`` for a quad accepted at ``E0``, against
+a bound of 37. The tile counts its schedule from the edge that captures beat 0 (tile edge 0, which is ``E3``), and
+coarse pixel ``c`` reaches each step ``2c`` edges after coarse pixel 0. The table gives coarse pixel 0.
+
+======================================================== ============ ==========
+step                                                     tile edge    top edge
+======================================================== ============ ==========
+quad accepted into the ingress register                               E0
+SRAMs take the record and row address                                 E1
+beat 0 in the side's bus register                                     E2
+beat 0 captured by the tile                              0            E3
+beat 1 captured by the tile                              1            E4
+search totals of coarse pixel 0 (two halves)             4            E7
+edge test, mean and snap done, evaluation position       6            E9
+1/w plane ``q`` (plane unit 0, 8 stages)                 14           E17
+reciprocal ``r`` (5 stages)                              19           E22
+``b1`` (multiplier, 2 stages), ``b2`` one edge later     21, 22       E24, E25
+``b2`` of coarse pixel 3                                 28           E31
+last derivative (adder, 3 stages)                        29           E32
+tile output register ``tr_*``                            30           E33
+collector register ``res_*``                                          E34
+======================================================== ============ ==========
+
+The stage counts of the FP32 units are package constants (``cps_fp_pkg``), and the tile's schedule is derived from
+them, so a change of a unit's depth moves the schedule with it. The margin of three cycles to the bound is kept for a
+register stage in the north or south strip, should the layout need one.
+
 Clock gate
 ~~~~~~~~~~
 
