@@ -52,7 +52,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # Port budgets count from the registers' mean clock arrival, so no estimated tree delay goes on the port paths.
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort high
+# The inner stages beside the netlist guide the equivalence check of every later netlist of this run.
+synthesize -effort high -stages [file dirname $::env(NETLIST)]/stages
 
 report_results
 report_cell_usage > $::env(REPORTS)/synth_cells.txt
