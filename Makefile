@@ -104,3 +104,6 @@ include flow/cps_top/rules.mk
 
 # bench runs in the simulator and in Verilator
 include tools/bench.mk
+
+# checks of every landing
+include ci.mk

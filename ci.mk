@@ -1,0 +1,76 @@
+# Checks of every landing: make ci
+
+include tools/equivalence.mk
+
+CI_DIR = $(BUILD_DIR)/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# in this order, up to the first that fails
+CI_STEPS := model cases unit-fp function-tile function-top place-tile check-floorplan-tile equivalence-tile \
+	early-tile early-top $(if $(wildcard tests/unit/test_checks.sh),own-checks)
+
+# Each step runs in a make of its own with its output in CI_DIR/logs, and only its verdict and time are printed.
+# The last line counts the steps.
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR)/logs
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-$$step > $(CI_DIR)/logs/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=PASS; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; \
+	    fi; \
+	    printf '%-4s  %-22s %5d s\n' $$verdict $$step $$(($$(date +%s) - start)); \
+	    if [ $$verdict = FAIL ]; then \
+	        tail -n 40 $(CI_DIR)/logs/$$step.log; \
+	        break; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# reference model and the generated bench cases
+ci-model:
+	python3 -m pytest -q tests/unit/test_model.py
+
+ci-cases:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+	untracked=$$(git ls-files --others --exclude-standard -- tests/cases); \
+	if [ -n "$$untracked" ]; then echo "new files not in git: $$untracked"; exit 1; fi
+
+ci-unit-fp:
+	tests/unit/run_fp.sh
+
+# design and testbench
+ci-function-tile:
+	signoff run signoff/cps_tile.toml -j 12 --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff/cps_tile.function
+
+ci-function-top:
+	signoff run signoff/cps_top.toml -j 12 --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff/cps_top.function
+
+# tile through global placement, its floorplan and scan targets, and its equivalence with the RTL
+ci-place-tile: place-tile
+
+ci-check-floorplan-tile: check-floorplan-tile
+
+ci-equivalence-tile: equivalence-tile
+
+# Constraints and taps of each level. The top is not placed in CI, so its synthesized netlist stands in.
+early_verdict = grep -E '^SIGNOFF (PASS|PARTIAL)' $(1)
+
+ci-early-tile: $(TILE_DIR)/place.def
+	mkdir -p $(CI_DIR)
+	signoff run signoff/cps_tile.toml --early $< --out $(CI_DIR)/signoff/cps_tile.early | tee $(CI_DIR)/early_tile.txt
+	$(call early_verdict,$(CI_DIR)/early_tile.txt)
+
+ci-early-top: $(TOP_DIR)/synth.v
+	mkdir -p $(CI_DIR)
+	signoff run signoff/cps_top.toml --early $< --out $(CI_DIR)/signoff/cps_top.early | tee $(CI_DIR)/early_top.txt
+	$(call early_verdict,$(CI_DIR)/early_top.txt)
+
+ci-own-checks:
+	tests/unit/test_checks.sh
