@@ -76,7 +76,7 @@ $(TILE_DIR)/place.odb $(TILE_DIR)/place.def &: $(TILE_DIR)/place.hash
 # placed tile against the floorplan and scan targets
 check-floorplan-tile: $(TILE_DIR)/place.def
 	python3 signoff/scripts/check_floorplan.py --def $< --platform $(PLATFORM_DIR) \
-	    --flow flow/cps_tile --limits signoff/cps_tile.limits.toml
+	    --flow flow/cps_tile --limits signoff/cps_tile.limits.toml --chains 4
 
 # top synthesis, netlist only: the tile and the memories stay black boxes, or the tile is read from its view
 TILE_LIB ?=

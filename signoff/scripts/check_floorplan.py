@@ -373,7 +373,9 @@ class Netlist:
                 continue
             seen.add(current)
             for owner, pin in self.loads.get(current, []):
-                if owner != "PIN" and BUFFER_MASTERS.match(self.master(owner)):
+                # Repair may put buffers and inverters into a chain link; the chain's polarity does not matter here.
+                if owner != "PIN" and (BUFFER_MASTERS.match(self.master(owner))
+                                       or INVERTER_MASTERS.match(self.master(owner))):
                     pending.append(self.net_of.get((owner, "Y")))
                 else:
                     found.append((owner, pin))
