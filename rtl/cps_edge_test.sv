@@ -1,8 +1,9 @@
-// Edge test: whether the exact mean of a coarse pixel's covered samples lies inside all three edges. While the
-// search runs, each edge's value E at the coarse pixels' origins is kept in a register of its own, first E at the
-// quad's origin from stage 1's carry-save words of A * 16x + B * 16y + C, then by adding the edge's step to the
-// next coarse pixel. With the totals, stage 2 reduces the partial products of T = n * E + A * Sx + B * Sy to
-// carry-save words, and the sign of T is summed out in the next cycle, where the mean unit uses it.
+// Edge test: whether the exact mean of a coarse pixel's covered samples lies inside all three edges. Each edge's
+// value E at the quad's origin, A * 16x + B * 16y + C, is formed on one array of partial products in two passes: the
+// x products with C in the first cycle after beat 1, the y products with the first pass's carry-save words in the
+// next. E at each later coarse pixel's origin follows by adding the edge's step. With the totals, stage 2 reduces the
+// partial products of T = n * E + A * Sx + B * Sy to carry-save words, and the sign of T is summed out in the next
+// cycle, where the mean unit uses it.
 module cps_edge_test
   import cps_pkg::*;
   import cps_tile_pkg::*;
@@ -11,9 +12,9 @@ module cps_edge_test
   input  logic                                        rst_n,
   input  logic [SCHEDULE_BITS-1:0]                    schedule,
   input  logic [3*EDGE_BITS-1:0]                      edges,
-  input  logic [2:0][11:0]                            quad_x,
-  input  logic [2:0][11:0]                            quad_y,
-  input  logic [2:0][1:0][2:0]                        rate,
+  input  logic [11:0]                                 quad_x,
+  input  logic [11:0]                                 quad_y,
+  input  logic [2:0]                                  rate,
   input  logic [2:0][COUNT_SPLIT-1:0][COUNT_BITS-1:0] count,
   input  logic [2:0][1:0][SUM_BITS-1:0]               sum_x,
   input  logic [2:0][1:0][SUM_BITS-1:0]               sum_y,
@@ -22,26 +23,30 @@ module cps_edge_test
 
   localparam int HOLD_BITS = EDGE_A_BITS + EDGE_B_BITS;
   localparam int HOLD_COPIES = copies_for(3 * HOLD_BITS);
-  localparam int STEP_COPIES = copies_for(3 * 2 * STEP_BITS);
-  localparam int DIAGONAL_HOLD_COPIES = copies_for(3 * STEP_BITS);
+  localparam int STEP_COPIES = copies_for(3 * (2 * STEP_BITS + 1));
   localparam int ORIGIN_COPIES = copies_for(2 * RANGE_BITS);
-  localparam int DIAGONAL_COPIES = copies_for(STEP_BITS);
+  localparam int STEP_SELECT_COPIES = copies_for(STEP_BITS + 1);
   localparam int ROWS = COUNT_BITS + 2 * SUM_BITS + 1;
   localparam int COORDINATE_BITS = 12;
-  localparam int CORNER_ROWS = 2 * COORDINATE_BITS + 2;
-  localparam int CORNER_WORDS = 3;
-  localparam int TEST_WORDS = 5;
+  localparam int PASS_ROWS = COORDINATE_BITS + 2;
+  localparam int PASS_BITS = COORDINATE_BITS + 3 * (EDGE_A_BITS + 2 * CORNER_BITS);
+  localparam int PASS_COPIES = copies_for(PASS_BITS);
 
-  // E at the quad's origin is loaded with the first totals
+  // E at the quad's origin is loaded with the first totals, after the two passes and the sum of their words
   localparam int FIRST_EDGE = TOTALS_EDGE;
+  localparam int PASS_EDGE = FIRST_EDGE - 2;
+
+  if (PASS_EDGE < 2) begin : g_early
+    corner_pass_before_beat_1 early_corner_pass ();
+  end
 
   // Each partial-product row is taken as unsigned with its sign bit inverted; these constant rows restore the sums
-  function automatic logic [ORIGIN_BITS-1:0] corner_correction();
-    logic [ORIGIN_BITS-1:0] correction;
-    correction = -(ORIGIN_BITS'(1) << (EDGE_C_BITS - 1));
+  function automatic logic [CORNER_BITS-1:0] corner_correction();
+    logic [CORNER_BITS-1:0] correction;
+    correction = '0;
     for (int i = 0; i < COORDINATE_BITS; i++) begin
-      correction = correction - (ORIGIN_BITS'(1) << (EDGE_A_BITS - 1 + 4 + i));
-      correction = correction - (ORIGIN_BITS'(1) << (EDGE_B_BITS - 1 + 4 + i));
+      correction = correction - (CORNER_BITS'(1) << (EDGE_A_BITS - 1 + 4 + i));
+      correction = correction - (CORNER_BITS'(1) << (EDGE_B_BITS - 1 + 4 + i));
     end
     return correction;
   endfunction
@@ -60,19 +65,27 @@ module cps_edge_test
   endfunction
 
   // Schedule
-  logic [2:0][ORIGIN_COPIES-1:0]   origin_load;
-  logic [2:0][ORIGIN_COPIES-1:0]   origin_first;
-  logic [2:0][DIAGONAL_COPIES-1:0] origin_diagonal;
+  logic [PASS_COPIES-1:0]          pass_first;
+  logic [ORIGIN_COPIES-1:0]        origin_first [3];
+  logic [STEP_SELECT_COPIES-1:0]   origin_step [3];
+  logic [STEP_SELECT_COPIES-1:0]   origin_diagonal [3];
   logic [HOLD_COPIES-1:0]          hold_load;
   logic [STEP_COPIES-1:0]          step_load;
-  logic [DIAGONAL_HOLD_COPIES-1:0] diagonal_load;
+
+  cps_tile_enable #(.EDGES(one_edge(PASS_EDGE)), .COPIES(PASS_COPIES)) u_pass_first (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .schedule(schedule),
+    .load    (pass_first)
+  );
 
   for (genvar e = 0; e < 3; e++) begin : g_origin_schedule
-    cps_tile_enable #(.EDGES(pixel_edges(FIRST_EDGE)), .COPIES(ORIGIN_COPIES)) u_origin_load (
+    cps_tile_enable #(.EDGES(pixel_edges(FIRST_EDGE) & ~one_edge(FIRST_EDGE)), .COPIES(STEP_SELECT_COPIES))
+    u_origin_step (
       .clk     (clk),
       .rst_n   (rst_n),
       .schedule(schedule),
-      .load    (origin_load[e])
+      .load    (origin_step[e])
     );
 
     cps_tile_enable #(.EDGES(one_edge(FIRST_EDGE)), .COPIES(ORIGIN_COPIES)) u_origin_first (
@@ -82,7 +95,7 @@ module cps_edge_test
       .load    (origin_first[e])
     );
 
-    cps_tile_enable #(.EDGES(one_edge(FIRST_EDGE + 4)), .COPIES(DIAGONAL_COPIES)) u_origin_diagonal (
+    cps_tile_enable #(.EDGES(one_edge(FIRST_EDGE + 4)), .COPIES(STEP_SELECT_COPIES)) u_origin_diagonal (
       .clk     (clk),
       .rst_n   (rst_n),
       .schedule(schedule),
@@ -102,13 +115,6 @@ module cps_edge_test
     .rst_n   (rst_n),
     .schedule(schedule),
     .load    (step_load)
-  );
-
-  cps_tile_enable #(.EDGES(one_edge(TOTALS_EDGE + 1)), .COPIES(DIAGONAL_HOLD_COPIES)) u_diagonal_load (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .schedule(schedule),
-    .load    (diagonal_load)
   );
 
   // Coefficients of the captured record
@@ -148,57 +154,109 @@ module cps_edge_test
     end
   end
 
-  // Steps of E from one coarse pixel's origin to the next: right (to 1), left and down (to 2), then right (to 3)
-  logic signed [STEP_BITS-1:0] edge_hold_step [3];
-  logic signed [STEP_BITS-1:0] edge_hold_down [3];
-  logic signed [STEP_BITS-1:0] edge_hold_diagonal [3];
+  // Shifts for a step of one coarse pixel, 4 plus the size exponent, one-hot for each edge and each half of the step
+  logic [2:0][1:0][2:0] edge_select_right;
+  logic [2:0][1:0][2:0] edge_select_down;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 3; e++) begin
-      automatic logic signed [STEP_BITS-1:0] right = STEP_BITS'(edge_hold_a[e]) <<< (4 + width_log(rate[e][0]));
-      automatic logic signed [STEP_BITS-1:0] down = STEP_BITS'(edge_hold_b[e]) <<< (4 + height_log(rate[e][1]));
-      automatic logic signed [STEP_BITS-1:0] diagonal = edge_hold_down[e] - edge_hold_step[e];
+      for (int half = 0; half < 2; half++) begin
+        for (int size_log = 0; size_log < 3; size_log++) begin
+          edge_select_right[e][half][size_log] <= width_log(rate) == 2'(size_log);
+          edge_select_down[e][half][size_log] <= height_log(rate) == 2'(size_log);
+        end
+      end
+    end
+  end
+
+  // Steps of E from one coarse pixel's origin to the next: right (to 1 and to 3), and diagonal, one down and one back
+  // to the left (to 2)
+  logic signed [STEP_BITS-1:0] edge_hold_right [3];
+  logic signed [STEP_BITS:0]   edge_hold_diagonal [3];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      automatic logic signed [STEP_BITS-1:0] right = '0;
+      automatic logic signed [STEP_BITS-1:0] down = '0;
+      automatic logic signed [STEP_BITS:0]   diagonal;
+
+      for (int size_log = 0; size_log < 3; size_log++) begin
+        automatic logic signed [STEP_BITS-1:0] shifted_a = STEP_BITS'(coefficient_a[e]) <<< (4 + size_log);
+        automatic logic signed [STEP_BITS-1:0] shifted_b = STEP_BITS'(coefficient_b[e]) <<< (4 + size_log);
+
+        for (int bit_index = 0; bit_index < STEP_BITS; bit_index++) begin
+          automatic int half = 2 * bit_index / STEP_BITS;
+
+          right[bit_index] = right[bit_index] | (edge_select_right[e][half][size_log] & shifted_a[bit_index]);
+          down[bit_index] = down[bit_index] | (edge_select_down[e][half][size_log] & shifted_b[bit_index]);
+        end
+      end
+
+      diagonal = (STEP_BITS + 1)'(down) - (STEP_BITS + 1)'(right);
 
       for (int bit_index = 0; bit_index < STEP_BITS; bit_index++) begin
-        if (step_load[(2 * STEP_BITS * e + bit_index) / LOAD_GROUP]) begin
-          edge_hold_step[e][bit_index] <= right[bit_index];
+        if (step_load[((2 * STEP_BITS + 1) * e + bit_index) / LOAD_GROUP]) begin
+          edge_hold_right[e][bit_index] <= right[bit_index];
         end
-        if (step_load[(2 * STEP_BITS * e + STEP_BITS + bit_index) / LOAD_GROUP]) begin
-          edge_hold_down[e][bit_index] <= down[bit_index];
-        end
-        if (diagonal_load[(STEP_BITS * e + bit_index) / LOAD_GROUP]) begin
+      end
+      for (int bit_index = 0; bit_index <= STEP_BITS; bit_index++) begin
+        if (step_load[((2 * STEP_BITS + 1) * e + STEP_BITS + bit_index) / LOAD_GROUP]) begin
           edge_hold_diagonal[e][bit_index] <= diagonal[bit_index];
         end
       end
     end
   end
 
-  // Stage 1: E at the quad's origin, A * 16x + B * 16y + C, in carry-save words
-  logic [CORNER_ROWS-1:0][ORIGIN_BITS-1:0]  corner_rows [3];
-  logic [CORNER_WORDS-1:0][ORIGIN_BITS-1:0] corner_words [3];
-  logic [CORNER_WORDS-1:0][ORIGIN_BITS-1:0] edge_s1_corner [3];
+  // Stage 1: E at the quad's origin in carry-save words, the x products and C in the first pass and the y products
+  // in the second.
+  // C is limited to 2^(CORNER_BITS - 2) in magnitude. The products stay below 2^32, so a limited C gives an E beyond
+  // the limit of 2^29 below, with the sign of the exact one, and E fits in CORNER_BITS.
+  logic [COORDINATE_BITS-1:0]                coordinate;
+  logic [PASS_ROWS-1:0][CORNER_BITS-1:0]     corner_rows [3];
+  logic [1:0][CORNER_BITS-1:0]               corner_words [3];
+  logic [1:0][CORNER_BITS-1:0]               edge_s1_corner [3];
 
   always_comb begin
+    for (int i = 0; i < COORDINATE_BITS; i++) begin
+      coordinate[i] = pass_first[i / LOAD_GROUP] ? quad_x[i] : quad_y[i];
+    end
+
     for (int e = 0; e < 3; e++) begin
-      automatic logic [EDGE_C_BITS-1:0] row_c = coefficient_c[e];
+      automatic int pass_bit = COORDINATE_BITS + (EDGE_A_BITS + 2 * CORNER_BITS) * e;
+      automatic logic [EDGE_A_BITS-1:0] coefficient;
+      automatic logic [CORNER_BITS-1:0] limited_c;
+      automatic logic [EDGE_C_BITS-CORNER_BITS+1:0] c_top = coefficient_c[e][EDGE_C_BITS-1:CORNER_BITS-2];
+      automatic logic [CORNER_BITS-1:0] correction = corner_correction();
 
-      for (int i = 0; i < COORDINATE_BITS; i++) begin
-        automatic logic [EDGE_A_BITS-1:0] row_x = quad_x[e][i] ? coefficient_a[e] : '0;
-        automatic logic [EDGE_B_BITS-1:0] row_y = quad_y[e][i] ? coefficient_b[e] : '0;
-
-        row_x[EDGE_A_BITS-1] = ~row_x[EDGE_A_BITS-1];
-        row_y[EDGE_B_BITS-1] = ~row_y[EDGE_B_BITS-1];
-        corner_rows[e][i] = ORIGIN_BITS'(row_x) << (4 + i);
-        corner_rows[e][COORDINATE_BITS + i] = ORIGIN_BITS'(row_y) << (4 + i);
+      for (int bit_index = 0; bit_index < EDGE_A_BITS; bit_index++) begin
+        coefficient[bit_index] = pass_first[(pass_bit + bit_index) / LOAD_GROUP] ? coefficient_a[e][bit_index] :
+                                 coefficient_b[e][bit_index];
       end
-      row_c[EDGE_C_BITS-1] = ~row_c[EDGE_C_BITS-1];
-      corner_rows[e][2*COORDINATE_BITS] = ORIGIN_BITS'(row_c);
-      corner_rows[e][2*COORDINATE_BITS + 1] = corner_correction();
+      for (int i = 0; i < COORDINATE_BITS; i++) begin
+        automatic logic [EDGE_A_BITS-1:0] row = coordinate[i] ? coefficient : '0;
+
+        row[EDGE_A_BITS-1] = ~row[EDGE_A_BITS-1];
+        corner_rows[e][i] = CORNER_BITS'(row) << (4 + i);
+      end
+
+      limited_c = CORNER_BITS'(coefficient_c[e]);
+      if (c_top != '0 && c_top != '1) begin
+        limited_c = {coefficient_c[e][EDGE_C_BITS-1], 1'b1, {(CORNER_BITS-2){1'b0}}};
+      end
+      for (int bit_index = 0; bit_index < CORNER_BITS; bit_index++) begin
+        automatic int copy_0 = (pass_bit + EDGE_A_BITS + bit_index) / LOAD_GROUP;
+        automatic int copy_1 = (pass_bit + EDGE_A_BITS + CORNER_BITS + bit_index) / LOAD_GROUP;
+
+        corner_rows[e][COORDINATE_BITS][bit_index] = pass_first[copy_0] ? limited_c[bit_index] :
+                                                     edge_s1_corner[e][0][bit_index];
+        corner_rows[e][COORDINATE_BITS + 1][bit_index] = pass_first[copy_1] ? correction[bit_index] :
+                                                         edge_s1_corner[e][1][bit_index];
+      end
     end
   end
 
   for (genvar e = 0; e < 3; e++) begin : g_corner
-    cps_tile_carry_save #(.ROWS(CORNER_ROWS), .WIDTH(ORIGIN_BITS), .OUTPUTS(CORNER_WORDS)) u_reduce (
+    cps_tile_carry_save #(.ROWS(PASS_ROWS), .WIDTH(CORNER_BITS), .OUTPUTS(2)) u_reduce (
       .rows (corner_rows[e]),
       .words(corner_words[e])
     );
@@ -215,31 +273,39 @@ module cps_edge_test
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      automatic logic signed [ORIGIN_BITS-1:0] exact = edge_s1_corner[e][0] + edge_s1_corner[e][1] +
-                                                       edge_s1_corner[e][2];
-      automatic logic [ORIGIN_BITS-RANGE_BITS+1:0] top = exact[ORIGIN_BITS-1:RANGE_BITS-2];
+      automatic logic signed [CORNER_BITS-1:0] exact = edge_s1_corner[e][0] + edge_s1_corner[e][1];
+      automatic logic [CORNER_BITS-RANGE_BITS+1:0] top = exact[CORNER_BITS-1:RANGE_BITS-2];
 
       corner[e] = exact[RANGE_BITS-1:0];
       if (top != '0 && top != '1) begin
-        corner[e] = {exact[ORIGIN_BITS-1], 1'b1, {(RANGE_BITS-2){1'b0}}};
+        corner[e] = {exact[CORNER_BITS-1], 1'b1, {(RANGE_BITS-2){1'b0}}};
       end
     end
   end
 
   // Edge value at the origin of the coarse pixel whose totals come next, in two copies: copy 0 for its own steps
-  // and for E's range and sign, copy 1 for the products
+  // and for E's range and sign, copy 1 for the products. It loads at every edge, and keeps its value between steps
+  // by adding zero.
   logic signed [RANGE_BITS-1:0] edge_origin [3][2];
   logic signed [RANGE_BITS-1:0] moved [3];
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      automatic logic signed [STEP_BITS-1:0] delta;
+      automatic logic signed [STEP_BITS:0] right = (STEP_BITS + 1)'(edge_hold_right[e]);
+      automatic logic signed [STEP_BITS:0] step;
+      automatic logic                      carry;
 
-      for (int bit_index = 0; bit_index < STEP_BITS; bit_index++) begin
-        delta[bit_index] = origin_diagonal[e][bit_index / LOAD_GROUP] ? edge_hold_diagonal[e][bit_index] :
-                           edge_hold_step[e][bit_index];
+      for (int bit_index = 0; bit_index <= STEP_BITS; bit_index++) begin
+        step[bit_index] = origin_step[e][bit_index / LOAD_GROUP] &
+                          (origin_diagonal[e][bit_index / LOAD_GROUP] ? edge_hold_diagonal[e][bit_index] :
+                           right[bit_index]);
       end
-      moved[e] = edge_origin[e][0] + RANGE_BITS'(delta);
+      // The carry out of the step's width is one signal, so that the top bits of the origin do not each see the
+      // low ones
+      {carry, moved[e][STEP_BITS:0]} = {1'b0, edge_origin[e][0][STEP_BITS:0]} + {1'b0, step};
+      moved[e][RANGE_BITS-1:STEP_BITS+1] = edge_origin[e][0][RANGE_BITS-1:STEP_BITS+1] +
+                                           {(RANGE_BITS-STEP_BITS-1){step[STEP_BITS]}} +
+                                           (RANGE_BITS-STEP_BITS-1)'(carry);
     end
   end
 
@@ -249,10 +315,7 @@ module cps_edge_test
         for (int bit_index = 0; bit_index < RANGE_BITS; bit_index++) begin
           automatic int copy = (RANGE_BITS * duplicate + bit_index) / LOAD_GROUP;
 
-          if (origin_load[e][copy]) begin
-            edge_origin[e][duplicate][bit_index] <= origin_first[e][copy] ? corner[e][bit_index] :
-                                                    moved[e][bit_index];
-          end
+          edge_origin[e][duplicate][bit_index] <= origin_first[e][copy] ? corner[e][bit_index] : moved[e][bit_index];
         end
       end
     end

@@ -6,20 +6,24 @@
 // the multiplier's two low bits would select a whole row each. The caller therefore
 // gives a live signal as the bit below, one that is zero whenever the product is used,
 // such as a NaN flag.
+// A multiplicand that comes straight from a register can be given in several equal
+// copies, and digit i then reads copy i * MULTIPLICAND_COPIES / DIGITS, so that each
+// register copy sees only its share of the rows.
 module cps_fbooth #(
   parameter int MULTIPLICAND_WIDTH = 24,
   parameter bit MULTIPLICAND_SIGNED = 1'b0,
+  parameter int MULTIPLICAND_COPIES = 1,
   parameter int MULTIPLIER_WIDTH = 17,
   parameter bit MULTIPLIER_SIGNED = 1'b0,
   parameter bit NEGATE = 1'b0,
   parameter int WIDTH = 26,
   parameter int DIGITS = (MULTIPLIER_WIDTH + 2) / 2
 ) (
-  input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand,
-  input  logic [MULTIPLIER_WIDTH-1:0]   multiplier,
-  input  logic                          below,
-  output logic [WIDTH-1:0]              rows [DIGITS],
-  output logic                          last_increment
+  input  logic [MULTIPLICAND_COPIES-1:0][MULTIPLICAND_WIDTH-1:0] multiplicand,
+  input  logic [MULTIPLIER_WIDTH-1:0]                            multiplier,
+  input  logic                                                   below,
+  output logic [WIDTH-1:0]                                       rows [DIGITS],
+  output logic                                                   last_increment
 );
 
   localparam int MULTIPLE_WIDTH = MULTIPLICAND_WIDTH + 2;
@@ -33,14 +37,19 @@ module cps_fbooth #(
   assign multiplier_fill = MULTIPLIER_SIGNED ? multiplier[MULTIPLIER_WIDTH-1] : 1'b0;
   assign recoded = {{(2 * DIGITS - MULTIPLIER_WIDTH){multiplier_fill}}, multiplier, below};
 
-  // Multiples
-  logic signed [MULTIPLE_WIDTH-1:0] single;
-  logic signed [MULTIPLE_WIDTH-1:0] double;
-  logic                             multiplicand_fill;
+  // Multiples of each copy
+  logic signed [MULTIPLE_WIDTH-1:0] single [MULTIPLICAND_COPIES];
+  logic signed [MULTIPLE_WIDTH-1:0] double [MULTIPLICAND_COPIES];
 
-  assign multiplicand_fill = MULTIPLICAND_SIGNED ? multiplicand[MULTIPLICAND_WIDTH-1] : 1'b0;
-  assign single = {{2{multiplicand_fill}}, multiplicand};
-  assign double = {multiplicand_fill, multiplicand, 1'b0};
+  always_comb begin
+    for (int copy = 0; copy < MULTIPLICAND_COPIES; copy++) begin
+      logic fill;
+
+      fill = MULTIPLICAND_SIGNED ? multiplicand[copy][MULTIPLICAND_WIDTH-1] : 1'b0;
+      single[copy] = {{2{fill}}, multiplicand[copy]};
+      double[copy] = {fill, multiplicand[copy], 1'b0};
+    end
+  end
 
   // Rows
   logic [DIGITS-1:0] increments;
@@ -51,12 +60,14 @@ module cps_fbooth #(
       logic                             one;
       logic                             two;
       logic signed [MULTIPLE_WIDTH-1:0] value;
+      int                               copy;
 
+      copy = i * MULTIPLICAND_COPIES / DIGITS;
       triple = recoded[2 * i +: 3];
       one = triple[1] ^ triple[0];
       two = triple == 3'b100 || triple == 3'b011;
       increments[i] = (triple[2] ^ NEGATE) && (one || two);
-      value = (one ? single : '0) | (two ? double : '0);
+      value = (one ? single[copy] : '0) | (two ? double[copy] : '0);
       value = value ^ {MULTIPLE_WIDTH{increments[i]}};
       rows[i] = WIDTH'(value) << (2 * i);
     end

@@ -62,17 +62,15 @@ module cps_frcp
   assign flush = exact ? exponent == 8'd254 : exponent >= 8'd253;
 
   // Table index
-  // The base table reads the index through an XOR with the all-ones exponent test,
-  // so the register behind the port drives only the slope table and these gates. No
-  // result with that exponent uses the table, and the base enters the tree late. The
-  // same test is the bit below the recoded offset.
-  logic       special;
-  logic [6:0] index;
-  logic [6:0] base_index;
+  // Both tables read the index through an XOR with the all-ones exponent test, which
+  // no result with that exponent needs. The index is kept as a wire of its own, so the
+  // tables' logic, wide in every index bit, hangs on these gates and not on the
+  // register behind the port. The same test is the bit below the recoded offset.
+  logic                  special;
+  (* keep *) logic [6:0] index;
 
   assign special = exponent == 8'hFF;
-  assign index = fraction[22:16];
-  assign base_index = index ^ {7{special}};
+  assign index = fraction[22:16] ^ {7{special}};
 
   // Estimate y0 = base - slope * offset
   // The offset from the interval center is in units of 2^-17.
@@ -102,7 +100,7 @@ module cps_frcp
     for (int i = 0; i < 6; i++) begin
       estimate_rows[i] = slope_rows[i];
     end
-    estimate_rows[6] = {base_table[base_index], slope_increment, 10'd0};
+    estimate_rows[6] = {base_table[index], slope_increment, 10'd0};
   end
 
   cps_fcsa #(
@@ -121,23 +119,25 @@ module cps_frcp
   assign estimate_low = {1'b0, estimate_reduced[0][15:0]} + {1'b0, estimate_reduced[1][15:0]};
 
   // Stage 1 registers
-  logic [9:0]  rcp_s1_estimate_sum;
-  logic [9:0]  rcp_s1_estimate_carry;
-  logic [5:0]  rcp_s1_estimate_low;
-  logic        rcp_s1_special;
-  logic [22:0] rcp_s1_fraction;
-  logic        rcp_s1_sign;
-  logic [7:0]  rcp_s1_exponent;
-  logic        rcp_s1_nan;
-  logic        rcp_s1_infinite_result;
-  logic        rcp_s1_zero_result;
+  // The fraction is held twice, since each bit feeds two gates in each of the
+  // remainder's eight rows, and each copy takes half of the rows.
+  logic [9:0]       rcp_s1_estimate_sum;
+  logic [9:0]       rcp_s1_estimate_carry;
+  logic [5:0]       rcp_s1_estimate_low;
+  logic             rcp_s1_special;
+  logic [1:0][22:0] rcp_s1_fraction;
+  logic             rcp_s1_sign;
+  logic [7:0]       rcp_s1_exponent;
+  logic             rcp_s1_nan;
+  logic             rcp_s1_infinite_result;
+  logic             rcp_s1_zero_result;
 
   always_ff @(posedge clk) begin
     rcp_s1_estimate_sum <= estimate_reduced[0][25:16];
     rcp_s1_estimate_carry <= estimate_reduced[1][25:16];
     rcp_s1_estimate_low <= estimate_low[16:11];
     rcp_s1_special <= zero || infinite || nan || flush;
-    rcp_s1_fraction <= fraction;
+    rcp_s1_fraction <= {2{fraction}};
     rcp_s1_sign <= a[31];
     rcp_s1_exponent <= result_exponent;
     rcp_s1_nan <= nan;
@@ -154,12 +154,13 @@ module cps_frcp
   assign estimate = {rcp_s1_estimate_sum + rcp_s1_estimate_carry + 10'(rcp_s1_estimate_low[5]), rcp_s1_estimate_low[4:0]};
 
   cps_fbooth #(
-    .MULTIPLICAND_WIDTH (24),
-    .MULTIPLIER_WIDTH   (15),
-    .NEGATE             (1'b1),
-    .WIDTH              (26)
+    .MULTIPLICAND_WIDTH  (24),
+    .MULTIPLICAND_COPIES (2),
+    .MULTIPLIER_WIDTH    (15),
+    .NEGATE              (1'b1),
+    .WIDTH               (26)
   ) u_remainder_rows (
-    .multiplicand   ({1'b1, rcp_s1_fraction}),
+    .multiplicand   ({{1'b1, rcp_s1_fraction[1]}, {1'b1, rcp_s1_fraction[0]}}),
     .multiplier     (estimate),
     .below          (rcp_s1_special),
     .rows           (remainder_rows[0:7]),
@@ -185,25 +186,27 @@ module cps_frcp
   assign remainder_low = {1'b0, remainder_reduced[0][12:0]} + {1'b0, remainder_reduced[1][12:0]};
 
   // Stage 2 registers
-  logic [12:0] rcp_s2_remainder_sum;
-  logic [12:0] rcp_s2_remainder_carry;
-  logic [13:0] rcp_s2_remainder_low;
-  logic [14:0] rcp_s2_estimate;
-  logic        rcp_s2_special;
-  logic [22:0] rcp_s2_fraction;
-  logic        rcp_s2_sign;
-  logic [7:0]  rcp_s2_exponent;
-  logic        rcp_s2_nan;
-  logic        rcp_s2_infinite_result;
-  logic        rcp_s2_zero_result;
+  // The low remainder bits go straight into the rows of the next product, so they are
+  // held twice like the fraction.
+  logic [12:0]      rcp_s2_remainder_sum;
+  logic [12:0]      rcp_s2_remainder_carry;
+  logic [1:0][13:0] rcp_s2_remainder_low;
+  logic [14:0]      rcp_s2_estimate;
+  logic             rcp_s2_special;
+  logic [22:0]      rcp_s2_fraction;
+  logic             rcp_s2_sign;
+  logic [7:0]       rcp_s2_exponent;
+  logic             rcp_s2_nan;
+  logic             rcp_s2_infinite_result;
+  logic             rcp_s2_zero_result;
 
   always_ff @(posedge clk) begin
     rcp_s2_remainder_sum <= remainder_reduced[0][25:13];
     rcp_s2_remainder_carry <= remainder_reduced[1][25:13];
-    rcp_s2_remainder_low <= remainder_low;
+    rcp_s2_remainder_low <= {2{remainder_low}};
     rcp_s2_estimate <= estimate;
     rcp_s2_special <= rcp_s1_special;
-    rcp_s2_fraction <= rcp_s1_fraction;
+    rcp_s2_fraction <= rcp_s1_fraction[0];
     rcp_s2_sign <= rcp_s1_sign;
     rcp_s2_exponent <= rcp_s1_exponent;
     rcp_s2_nan <= rcp_s1_nan;
@@ -212,15 +215,19 @@ module cps_frcp
   end
 
   // Product r0 * y0
-  logic [25:0] remainder;
-  logic [39:0] product_rows [8];
-  logic [39:0] product_reduced [2];
+  logic [12:0]      remainder_high;
+  logic [1:0][25:0] remainder;
+  logic [39:0]      product_rows [8];
+  logic [39:0]      product_reduced [2];
 
-  assign remainder = {rcp_s2_remainder_sum + rcp_s2_remainder_carry + 13'(rcp_s2_remainder_low[13]), rcp_s2_remainder_low[12:0]};
+  assign remainder_high = rcp_s2_remainder_sum + rcp_s2_remainder_carry + 13'(rcp_s2_remainder_low[0][13]);
+  assign remainder[0] = {remainder_high, rcp_s2_remainder_low[0][12:0]};
+  assign remainder[1] = {remainder_high, rcp_s2_remainder_low[1][12:0]};
 
   cps_fbooth #(
     .MULTIPLICAND_WIDTH  (26),
     .MULTIPLICAND_SIGNED (1'b1),
+    .MULTIPLICAND_COPIES (2),
     .MULTIPLIER_WIDTH    (15),
     .WIDTH               (40)
   ) u_product_rows (
@@ -254,7 +261,7 @@ module cps_frcp
   always_ff @(posedge clk) begin
     rcp_s3_product_sum <= product_reduced[0];
     rcp_s3_product_carry <= product_reduced[1];
-    rcp_s3_remainder <= remainder[14:0];
+    rcp_s3_remainder <= remainder[1][14:0];
     rcp_s3_estimate <= rcp_s2_estimate;
     rcp_s3_fraction <= rcp_s2_fraction;
     rcp_s3_sign <= rcp_s2_sign;
@@ -309,8 +316,11 @@ module cps_frcp
   );
 
   // Stage 4 registers
+  // The correction's sign extends it in both sums, so it has a copy for each half of
+  // each extension.
   logic [24:0] rcp_s4_check [4];
   logic [11:0] rcp_s4_correction;
+  logic [3:0]  rcp_s4_correction_sign;
   logic [14:0] rcp_s4_estimate;
   logic        rcp_s4_sign;
   logic [7:0]  rcp_s4_exponent;
@@ -321,6 +331,7 @@ module cps_frcp
   always_ff @(posedge clk) begin
     rcp_s4_check <= check_reduced;
     rcp_s4_correction <= correction;
+    rcp_s4_correction_sign <= {4{correction[11]}};
     rcp_s4_estimate <= rcp_s3_estimate;
     rcp_s4_sign <= rcp_s3_sign;
     rcp_s4_exponent <= rcp_s3_exponent;
@@ -350,8 +361,10 @@ module cps_frcp
 
   assign check = check_final[0] + check_final[1];
   assign larger = !check[24];
-  assign smaller_sum = {1'b0, rcp_s4_estimate, 10'd0} + {{14{rcp_s4_correction[11]}}, rcp_s4_correction};
-  assign larger_sum = {1'b0, rcp_s4_estimate, 10'd0} + {{14{rcp_s4_correction[11]}}, rcp_s4_correction} + 26'd1;
+  assign smaller_sum = {1'b0, rcp_s4_estimate, 10'd0} +
+                       {{7{rcp_s4_correction_sign[1]}}, {7{rcp_s4_correction_sign[0]}}, rcp_s4_correction};
+  assign larger_sum = {1'b0, rcp_s4_estimate, 10'd0} +
+                      {{7{rcp_s4_correction_sign[3]}}, {7{rcp_s4_correction_sign[2]}}, rcp_s4_correction} + 26'd1;
   assign significand = larger ? larger_sum[25:1] : smaller_sum[25:1];
 
   always_comb begin

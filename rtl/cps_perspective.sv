@@ -2,7 +2,9 @@
 // issues q = Q(x, y) on plane unit 0 and p1 on plane unit 1 in its first cycle, and p2 on plane unit 0 in its
 // second. The reciprocal takes q straight from plane unit 0, p1 and p2 wait in a line for the reciprocal, and the
 // multiplier takes b1 = p1 * r and, one cycle later, b2 = p2 * r with r held. Plane unit 1 and the multiplier's
-// first operand are held at zero in their idle cycles.
+// first operand are held at zero in their idle cycles. The plane coefficients and the held reciprocal are kept as
+// their complement, and the stages of the line alternate, because the scan flops have an inverted output only. No
+// inverter is then needed behind these registers.
 module cps_perspective
   import cps_pkg::*;
   import cps_fp_pkg::*;
@@ -64,7 +66,8 @@ module cps_perspective
   end
 
   // Plane coefficients, held from the first plane issue to the last
-  logic [PLANE_BITS-1:0] pos_hold_planes;
+  logic [PLANE_BITS-1:0] pos_hold_planes_n;
+  logic [PLANE_BITS-1:0] held_planes;
 
   for (genvar group = 0; group < HOLD_COPIES; group++) begin : g_hold
     localparam int LOW = group * LOAD_GROUP;
@@ -72,10 +75,12 @@ module cps_perspective
 
     always_ff @(posedge clk) begin
       if (hold_load[group]) begin
-        pos_hold_planes[LOW +: WIDTH] <= planes[LOW +: WIDTH];
+        pos_hold_planes_n[LOW +: WIDTH] <= ~planes[LOW +: WIDTH];
       end
     end
   end
+
+  assign held_planes = ~pos_hold_planes_n;
 
   // Plane unit 0 takes Q in a coarse pixel's first cycle and P2 in its second, plane unit 1 takes P1 in the first
   logic [3*32-1:0] first_plane;
@@ -85,8 +90,8 @@ module cps_perspective
     for (int bit_index = 0; bit_index < 3*32; bit_index++) begin
       automatic int copy = bit_index * COEFFICIENT_COPIES / (3*32);
 
-      first_plane[bit_index] = pos_select_q[copy] ? pos_hold_planes[bit_index] : pos_hold_planes[6*32 + bit_index];
-      second_plane[bit_index] = pos_select_second[copy] & pos_hold_planes[3*32 + bit_index];
+      first_plane[bit_index] = pos_select_q[copy] ? held_planes[bit_index] : held_planes[6*32 + bit_index];
+      second_plane[bit_index] = pos_select_second[copy] & held_planes[3*32 + bit_index];
     end
   end
 
@@ -123,32 +128,35 @@ module cps_perspective
     .result(reciprocal)
   );
 
-  // p1 and p2 wait for the reciprocal
+  // p1 and p2 wait for the reciprocal; stage i holds the complement where i is even
   logic [31:0] pos_line [FRCP_LATENCY];
+  logic [31:0] waited;
 
   always_ff @(posedge clk) begin
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      pos_line[0][bit_index] <= pos_select_p1[bit_index / LOAD_GROUP] ? plane_second[bit_index] :
-                                plane_first[bit_index];
+      pos_line[0][bit_index] <= ~(pos_select_p1[bit_index / LOAD_GROUP] ? plane_second[bit_index] :
+                                  plane_first[bit_index]);
     end
     for (int i = 1; i < FRCP_LATENCY; i++) begin
-      pos_line[i] <= pos_line[i-1];
+      pos_line[i] <= ~pos_line[i-1];
     end
   end
 
-  // Reciprocal, held for b2
-  logic [31:0] pos_hold_reciprocal;
+  assign waited = (FRCP_LATENCY - 1) % 2 == 0 ? ~pos_line[FRCP_LATENCY-1] : pos_line[FRCP_LATENCY-1];
+
+  // Reciprocal, held for b2 as its complement
+  logic [31:0] pos_hold_reciprocal_n;
   logic [31:0] multiplicand;
   logic [31:0] multiplier;
 
   always_ff @(posedge clk) begin
-    pos_hold_reciprocal <= reciprocal;
+    pos_hold_reciprocal_n <= ~reciprocal;
   end
 
   always_comb begin
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      multiplicand[bit_index] = pos_select_multiply[bit_index / LOAD_GROUP] & pos_line[FRCP_LATENCY-1][bit_index];
-      multiplier[bit_index] = pos_select_held[bit_index / LOAD_GROUP] ? pos_hold_reciprocal[bit_index] :
+      multiplicand[bit_index] = pos_select_multiply[bit_index / LOAD_GROUP] & waited[bit_index];
+      multiplier[bit_index] = pos_select_held[bit_index / LOAD_GROUP] ? ~pos_hold_reciprocal_n[bit_index] :
                               reciprocal[bit_index];
     end
   end

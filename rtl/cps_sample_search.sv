@@ -34,7 +34,7 @@ module cps_sample_search
   localparam int GROUP_COUNT_BITS = $clog2(COUNT_GROUP) + 1;
   localparam int GROUP_SUM_BITS = OFFSET_BITS + $clog2(SUM_GROUP);
   localparam int KEY_BITS = RANK_BITS + 1;
-  localparam int HALF_COPIES = 4;
+  localparam int HALF_COPIES = 5;
   localparam int DECODE_BITS = 25;
   localparam int DECODE_COPIES = copies_for(DECODE_BITS);
 
@@ -111,14 +111,14 @@ module cps_sample_search
   end
 
   // Coverage of the last step and the beat-0 part of entries 32 and up, held from edge 2 for the steps of the second
-  // half at 32 lanes
+  // half at 32 lanes. The holds keep the complement, since the scan flops have an inverted output only.
   logic [4*SAMPLES-1:0]     step_coverage;
   logic [ROW_USED_BITS-1:0] step_row;
 
   if (SEARCH_HALVES == 2) begin : g_hold
     logic [HOLD_COPIES-1:0]   srch_load_hold;
-    logic [SEARCH_WIDTH-1:0]  srch_hold_coverage;
-    logic [HELD_ROW_BITS-1:0] srch_hold_row;
+    logic [SEARCH_WIDTH-1:0]  srch_hold_coverage_n;
+    logic [HELD_ROW_BITS-1:0] srch_hold_row_n;
 
     cps_tile_enable #(.EDGES(one_edge(2)), .COPIES(HOLD_COPIES)) u_hold_load (
       .clk     (clk),
@@ -130,18 +130,18 @@ module cps_sample_search
     always_ff @(posedge clk) begin
       for (int bit_index = 0; bit_index < SEARCH_WIDTH; bit_index++) begin
         if (srch_load_hold[bit_index / LOAD_GROUP]) begin
-          srch_hold_coverage[bit_index] <= coverage[4*SAMPLES - SEARCH_WIDTH + bit_index];
+          srch_hold_coverage_n[bit_index] <= ~coverage[4*SAMPLES - SEARCH_WIDTH + bit_index];
         end
       end
       for (int bit_index = 0; bit_index < HELD_ROW_BITS; bit_index++) begin
         if (srch_load_hold[(SEARCH_WIDTH + bit_index) / LOAD_GROUP]) begin
-          srch_hold_row[bit_index] <= row[HELD_ROW_LSB + bit_index];
+          srch_hold_row_n[bit_index] <= ~row[HELD_ROW_LSB + bit_index];
         end
       end
     end
 
-    assign step_coverage = {srch_hold_coverage, coverage[4*SAMPLES-SEARCH_WIDTH-1:0]};
-    assign step_row = {row[ROW_USED_BITS-1:BEAT0_ROW_BITS], srch_hold_row, row[HELD_ROW_LSB-1:0]};
+    assign step_coverage = {~srch_hold_coverage_n, coverage[4*SAMPLES-SEARCH_WIDTH-1:0]};
+    assign step_row = {row[ROW_USED_BITS-1:BEAT0_ROW_BITS], ~srch_hold_row_n, row[HELD_ROW_LSB-1:0]};
   end else begin : g_direct
     assign step_coverage = coverage;
     assign step_row = row;
@@ -234,10 +234,11 @@ module cps_sample_search
         lane_coverage = lane_coverage | (srch_select_coverage[group][step] & step_coverage[SEARCH_WIDTH*step + lane]);
       end
 
+      // An uncovered lane's rank is cleared, since entries of samples from N up may never have been written
       covered[lane] = lane_coverage & in_use;
       lane_x[lane] = {pixel_x, lane_entry[lane][3:0]};
       lane_y[lane] = {pixel_y, lane_entry[lane][7:4]};
-      lane_key[lane] = {~covered[lane], lane_entry[lane][13:8]};
+      lane_key[lane] = {~covered[lane], lane_entry[lane][13:8] & {RANK_BITS{covered[lane]}}};
     end
   end
 
@@ -337,6 +338,7 @@ module cps_sample_search
       automatic logic join_half_x = SEARCH_HALVES == 2 && srch_s1_half[1];
       automatic logic join_half_y = SEARCH_HALVES == 2 && srch_s1_half[2];
       automatic logic join_half_key = SEARCH_HALVES == 2 && srch_s1_half[3];
+      automatic logic join_half_first = SEARCH_HALVES == 2 && srch_s1_half[4];
       automatic logic [1:0][CANDIDATES-1:0][KEY_BITS:0] key;
       automatic logic [CANDIDATES-1:0][OFFSET_BITS-1:0] best_x;
       automatic logic [CANDIDATES-1:0][OFFSET_BITS-1:0] best_y;
@@ -354,9 +356,11 @@ module cps_sample_search
         join_sum_y[part] = join_sum_y[part] + SUM_BITS'(srch_s1_sum_y[group]);
       end
 
-      // A group's key has two copies, one for its comparisons with lower candidates and one for higher ones
+      // A group's key has two copies, one for its comparisons with lower candidates and one for higher ones.
+      // Outside a join the first half's key is cleared, because it is fed back from stage 2 and would otherwise keep
+      // an unknown value from power-up.
       for (int copy = 0; copy < 2; copy++) begin
-        key[copy][0] = {~join_half_key, srch_s2_key[0]};
+        key[copy][0] = {~join_half_key, srch_s2_key[0] & {KEY_BITS{join_half_first}}};
         for (int i = 0; i < JOIN_GROUPS; i++) begin
           key[copy][i + 1] = {1'b0, srch_s1_key[copy][part * JOIN_GROUPS + i]};
         end

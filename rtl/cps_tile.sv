@@ -23,10 +23,9 @@ module cps_tile
   // Copies of the search totals and of the captured fields, by the unit that reads them
   localparam int COUNT_COPIES = 3 * COUNT_SPLIT + 4;
   localparam int SUM_COPIES = 3 * 2 + 1;
-  localparam int SHARED = QUAD_COPIES - 1;
-  localparam int EDGE_RATE = RATE_COPIES - 8;
-  localparam int MEAN_RATE = RATE_COPIES - 2;
-  localparam int OUTPUT_RATE = RATE_COPIES - 1;
+  localparam int EDGE_RATE = DECODE_GROUPS;
+  localparam int MEAN_RATE = DECODE_GROUPS + 1;
+  localparam int OUTPUT_RATE = DECODE_GROUPS + 2;
 
   // Scan chains are stitched after placement, so scan_in and scan_en have no loads here
   assign scan_out = '0;
@@ -69,8 +68,8 @@ module cps_tile
   assign schedule = {ctl_stage, bc_sel};
 
   // Capture
-  logic [QUAD_COPIES-1:0][11:0]       quad_x;
-  logic [QUAD_COPIES-1:0][11:0]       quad_y;
+  logic [11:0]                        quad_x;
+  logic [11:0]                        quad_y;
   logic [RATE_COPIES-1:0][2:0]        quad_rate;
   logic [RATE_COPIES-1:0][1:0]        quad_msaa;
   logic [7:0]                         quad_prim;
@@ -123,9 +122,9 @@ module cps_tile
     .rst_n   (rst_n),
     .schedule(schedule),
     .edges   (record[3*EDGE_BITS-1:0]),
-    .quad_x  (quad_x[2:0]),
-    .quad_y  (quad_y[2:0]),
-    .rate    (quad_rate[EDGE_RATE +: 6]),
+    .quad_x  (quad_x),
+    .quad_y  (quad_y),
+    .rate    (quad_rate[EDGE_RATE]),
     .count   (count[3*COUNT_SPLIT-1:0]),
     .sum_x   (sum_x[5:0]),
     .sum_y   (sum_y[5:0]),
@@ -142,8 +141,8 @@ module cps_tile
     .clk       (tile_clk),
     .rst_n     (rst_n),
     .schedule  (schedule),
-    .quad_x    (quad_x[SHARED]),
-    .quad_y    (quad_y[SHARED]),
+    .quad_x    (quad_x),
+    .quad_y    (quad_y),
     .rate      (quad_rate[MEAN_RATE]),
     .count     (count[COUNT_COPIES-1:3*COUNT_SPLIT]),
     .sum_x     (sum_x[6]),
@@ -189,8 +188,8 @@ module cps_tile
     .clk         (tile_clk),
     .rst_n       (rst_n),
     .schedule    (schedule),
-    .quad_x      (quad_x[SHARED]),
-    .quad_y      (quad_y[SHARED]),
+    .quad_x      (quad_x),
+    .quad_y      (quad_y),
     .quad_rate   (quad_rate[OUTPUT_RATE]),
     .quad_msaa   (quad_msaa[OUTPUT_RATE]),
     .quad_prim   (quad_prim),

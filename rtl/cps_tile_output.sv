@@ -1,6 +1,9 @@
 // Result assembly and the output register at the tr_* pins. Products and differences leave their units one a cycle
 // and wait in lines until the output edge; the quad's fields and each coarse pixel's flags are held in registers
 // that each serve one quad interval. The output register loads zeros whenever no result is due.
+// The scan flops have an inverted output only, so registers that would need an inverter behind them hold the
+// complement instead (names ending in _n), and in the lines each stage takes the inverted output of the stage before
+// it.
 module cps_tile_output
   import cps_pkg::*;
   import cps_tile_pkg::*;
@@ -58,31 +61,32 @@ module cps_tile_output
     .load    (output_load)
   );
 
-  // Product and difference lines; index i holds the value that left its unit i cycles ago
+  // Product and difference lines; index i holds the value that left its unit i cycles ago, complemented where i is
+  // odd
   logic [31:0] out_line_product [1:PRODUCT_DEPTH];
   logic [31:0] out_line_difference [1:DIFFERENCE_DEPTH];
   logic [31:0] products [0:PRODUCT_DEPTH];
   logic [31:0] differences [0:DIFFERENCE_DEPTH];
 
   always_ff @(posedge clk) begin
-    out_line_product[1] <= product;
+    out_line_product[1] <= ~product;
     for (int i = 2; i <= PRODUCT_DEPTH; i++) begin
-      out_line_product[i] <= out_line_product[i-1];
+      out_line_product[i] <= ~out_line_product[i-1];
     end
-    out_line_difference[1] <= difference;
+    out_line_difference[1] <= ~difference;
     for (int i = 2; i <= DIFFERENCE_DEPTH; i++) begin
-      out_line_difference[i] <= out_line_difference[i-1];
+      out_line_difference[i] <= ~out_line_difference[i-1];
     end
   end
 
   always_comb begin
     products[0] = product;
     for (int i = 1; i <= PRODUCT_DEPTH; i++) begin
-      products[i] = out_line_product[i];
+      products[i] = i % 2 == 1 ? ~out_line_product[i] : out_line_product[i];
     end
     differences[0] = difference;
     for (int i = 1; i <= DIFFERENCE_DEPTH; i++) begin
-      differences[i] = out_line_difference[i];
+      differences[i] = i % 2 == 1 ? ~out_line_difference[i] : out_line_difference[i];
     end
   end
 
@@ -90,7 +94,7 @@ module cps_tile_output
   assign product_four = products[4];
 
   // Quad fields, with the illegal flag
-  logic [QUAD_FIELD_BITS-1:0] out_hold_quad;
+  logic [QUAD_FIELD_BITS-1:0] out_hold_quad_n;
   logic [QUAD_FIELD_BITS-1:0] quad_fields;
   logic                       illegal;
 
@@ -100,20 +104,20 @@ module cps_tile_output
   always_ff @(posedge clk) begin
     for (int bit_index = 0; bit_index < QUAD_FIELD_BITS; bit_index++) begin
       if (quad_load[bit_index / LOAD_GROUP]) begin
-        out_hold_quad[bit_index] <= quad_fields[bit_index];
+        out_hold_quad_n[bit_index] <= ~quad_fields[bit_index];
       end
     end
   end
 
   // Flags of each coarse pixel
-  logic [PIXELS-1:0] out_hold_snapped;
-  logic [PIXELS-1:0] out_hold_empty;
+  logic [PIXELS-1:0] out_hold_snapped_n;
+  logic [PIXELS-1:0] out_hold_empty_n;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < PIXELS; c++) begin
       if (flags_load[c]) begin
-        out_hold_snapped[c] <= snapped;
-        out_hold_empty[c] <= empty;
+        out_hold_snapped_n[c] <= ~snapped;
+        out_hold_empty_n[c] <= ~empty;
       end
     end
   end
@@ -122,7 +126,7 @@ module cps_tile_output
   logic [HEADER_BITS-1:0] out_hold_header [HEADER_HOLDS];
   logic [HEADER_BITS-1:0] header;
 
-  assign header = {out_hold_quad[37], out_hold_empty, out_hold_snapped, out_hold_quad[36:0]};
+  assign header = ~{out_hold_quad_n[37], out_hold_empty_n, out_hold_snapped_n, out_hold_quad_n[36:0]};
 
   for (genvar j = 0; j < HEADER_HOLDS; j++) begin : g_header
     logic [HEADER_COPIES-1:0] header_load;
@@ -167,7 +171,7 @@ module cps_tile_output
 
   // Output register
   logic                 out_valid;
-  logic [DATA_BITS-1:0] out_data;
+  logic [DATA_BITS-1:0] out_data_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,11 +184,11 @@ module cps_tile_output
   // The reset also clears the data, so tr_data never holds a result while tr_valid is low
   always_ff @(posedge clk) begin
     for (int bit_index = 0; bit_index < DATA_BITS; bit_index++) begin
-      out_data[bit_index] <= output_load[bit_index / LOAD_GROUP] && rst_n ? result[bit_index] : 1'b0;
+      out_data_n[bit_index] <= output_load[bit_index / LOAD_GROUP] && rst_n ? ~result[bit_index] : 1'b1;
     end
   end
 
   assign tr_valid = out_valid;
-  assign tr_data = {{(RESULT_BITS - DATA_BITS){1'b0}}, out_data};
+  assign tr_data = {{(RESULT_BITS - DATA_BITS){1'b0}}, ~out_data_n};
 
 endmodule

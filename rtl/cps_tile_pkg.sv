@@ -21,11 +21,11 @@ package cps_tile_pkg;
   localparam int SEARCH_HALVES = SAMPLES / SEARCH_WIDTH;
 
   // Register copies: bits per enable or select copy (each takes a multiplexer's select and its complement, so a
-  // copy sees two or three loads a bit), and copies of captured fields with many loads
+  // copy sees two or three loads a bit), and copies of the captured rate and MSAA mode, one for each search decode
+  // group and one each for the edge test, the mean unit and the output
   localparam int LOAD_GROUP = 8;
   localparam int MASTER_LOADS = 20;
-  localparam int QUAD_COPIES = 4;
-  localparam int RATE_COPIES = DECODE_GROUPS + 8;
+  localparam int RATE_COPIES = DECODE_GROUPS + 3;
   localparam int PLANE_COPIES = 2;
 
   // Search results
@@ -35,12 +35,13 @@ package cps_tile_pkg;
   localparam int RANK_BITS = 6;
 
   // Edge arithmetic
-  localparam int STEP_BITS = EDGE_A_BITS + 8;
-  localparam int ORIGIN_BITS = 41;
+  localparam int STEP_BITS = EDGE_A_BITS + 6;
+  localparam int CORNER_BITS = 36;
   localparam int RANGE_BITS = 31;
-  localparam int COUNT_SPLIT = 2;
+  localparam int COUNT_SPLIT = 3;
   localparam int LIMITED_BITS = 29;
   localparam int TEST_BITS = 37;
+  localparam int TEST_WORDS = 3;
 
   // Evaluation position, 21-bit unsigned fixed point in 1/256 pixel
   localparam int POSITION_BITS = 21;
@@ -69,11 +70,13 @@ package cps_tile_pkg;
   localparam int DIFFERENCE_DEPTH = TILE_LATENCY - 1 - DERIVATIVE_EDGE;
 
   // Header: quad fields, then flags, held in registers that each serve one quad interval
+  // The first hold loads at the edge where the next quad's fields and first flags arrive, which is after this quad's
+  // last flags. Each further hold loads one quad interval later, and the last one keeps the header until the output
+  // edge.
   localparam int HEADER_BITS = 46;
   localparam int QUAD_HOLD_EDGE = QUAD_INTERVAL - 1;
-  localparam int FLAGS_EDGE = POSITION_EDGE + 2 * (PIXELS - 1) + 1;
-  localparam int HEADER_EDGE = FLAGS_EDGE + 1;
-  localparam int HEADER_HOLDS = (TILE_LATENCY - 1 - HEADER_EDGE) / (QUAD_INTERVAL - 1) + 1;
+  localparam int HEADER_EDGE = QUAD_HOLD_EDGE + QUAD_INTERVAL;
+  localparam int HEADER_HOLDS = (TILE_LATENCY - HEADER_EDGE + QUAD_INTERVAL - 1) / QUAD_INTERVAL;
 
   // Plane coefficients are held from the first plane issue to the last
   localparam int PLANE_HOLD_EDGE = POSITION_EDGE;
@@ -106,7 +109,7 @@ package cps_tile_pkg;
   endfunction
 
   function automatic int header_hold_edge(input int index);
-    return HEADER_EDGE + (QUAD_INTERVAL - 1) * index;
+    return HEADER_EDGE + QUAD_INTERVAL * index;
   endfunction
 
   // Coarse-pixel size exponents of a rate code
