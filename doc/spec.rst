@@ -261,8 +261,22 @@ parameter. The RTL supports 32 and 64 and rejects any other value at elaboration
 coarse pixel in one cycle and stays idle in the next, so the schedule after it is the same.
 
 Every arithmetic pipeline register is named ``<unit>_s<N>_<signal>``. No pipeline register drives more than 24 sinks,
-so registers that feed whole multiplier or search trees (plane coefficients, the reciprocal, the captured coverage,
-the search's select lines) are duplicated in the RTL.
+counted through buffers and inverters. Registers that feed whole multiplier or search trees (plane coefficients, the
+captured coverage and table entries, the search's select lines, the reciprocal's fraction and remainder) are therefore
+held in several copies in the RTL, each feeding its share of the tree. The reciprocal's table index reaches its two
+tables through one gate on a kept wire instead, so its register drives a single load.
+
+Size
+~~~~
+
+The plan estimated 28,000 cells a tile. At ``SEARCH_WIDTH`` = 32 the tile synthesizes to about 46,500 cells (8,345
+registers, 6,760 um2 of cells), and at 64 to about 1,500 more, so 32 is kept as the nearer of the two. The tile stays
+far from 28,000, so the planned size is corrected to 47,000 cells a tile, about 49,000 once placed with scan and
+repair. The FP32 units take about 22,000 of them (the two plane units 15,300, the reciprocal 3,700, the multiplier
+2,000, the adder 1,200), the edge test about 10,600 and the search, mean and snap, capture and output the rest.
+Synthesis picks between internal builds, so near-identical RTL has come out anywhere from 44,100 to 47,700 cells.
+Nothing was padded or cut to reach a size. The flops of ASAP7 have only an inverted output, so wide holding registers
+store the complement (names ending ``_n``) to save an inverter a bit.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
