@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes every bench run's stimulus and expected results under tests/cases/."""
 
+import itertools
 import random
 import sys
 from fractions import Fraction
@@ -10,6 +11,7 @@ from cps_model import (
     CpsBlock,
     Quad,
     Record,
+    coarse_pixel_origin,
     coarse_pixel_size,
     sample_count,
     sample_search,
@@ -74,6 +76,9 @@ STANDARD_OFFSETS = {
     8: [(9, 5), (7, 11), (13, 9), (5, 3), (3, 13), (1, 7), (11, 15), (15, 1)],
 }
 
+# Tiles served in turn, so this many quads in a row reach every tile
+TILES = 8
+
 # Estimated timing, in clk cycles
 LATENCY = 37
 CLK_PER_PCLK = 6
@@ -129,6 +134,8 @@ def make_table_row(rng, rate, msaa, style):
         ranks = [(samples - 1 - k) // 2 for k in range(samples)]
     elif style == "scrambled":
         ranks = [rng.randrange(64) for _ in range(samples)]
+    elif style == "alternating":
+        ranks = [42 + k % 2 for k in range(samples)]
     else:
         ranks = rank_by_distance(positions, width, height)
 
@@ -226,6 +233,17 @@ def wild_record(rng):
 
 def constant_record(planes, edges=((0, 0, 1),) * 3):
     return Record(edges=tuple(edges), planes=tuple(tuple(plane) for plane in planes)).bits()
+
+
+def halfway_coefficient(rng, low_bit, even):
+    """A coefficient in [1, 2) with its lowest set bit at low_bit, and a pixel p such that the coefficient times
+    p + 1/2 lies exactly halfway between two FP32 values, of which the lower one is even or odd as asked."""
+    while True:
+        significand = ((1 << 23 | rng.getrandbits(23)) >> low_bit | 1) << low_bit
+        for pixel in rng.sample(range(1, 4000), 3999):
+            product = (significand >> low_bit) * (2 * pixel + 1)
+            if product.bit_length() == 25 and (product >> 1 & 1) == int(not even):
+                return fp32(Fraction(significand, 1 << 23)), pixel
 
 
 # Quads
@@ -567,7 +585,16 @@ def run_workload():
     for index in prims:
         run.new_record(index)
     run.wait(1)
+    run.signal(2)
     run.traffic(1500, LEGAL_COMBINATIONS, prims, record_every=20, paired=True)
+
+    # Table reads and commits under the sustained traffic, each of which costs one quad slot
+    run.apb_wait(2)
+    for rate, msaa in [(0, 0), (3, 2), (5, 3), (6, 1)]:
+        samples, _ = sample_count(rate, msaa)
+        part = max(table_parts_used(samples))
+        run.read_back_part(table_row_address(0, rate, msaa), part)
+        run.commit_part(table_row_address(1, rate, msaa), part, run.rng.getrandbits(256))
     return run
 
 
@@ -756,6 +783,23 @@ def run_reset_clk():
     run.apb_wait(2)
     run.apb_poll(STATUS, BANK_ACTIVE | COMPUTE_READY, BANK_ACTIVE | COMPUTE_READY)
     run.apb_read(CTRL, 1)
+
+    # A table command cut off by rst_n ends with an error and leaves CTRL, and so the bank after the reset, as it
+    # was. The staged data equals the part's contents, so either outcome for the part is the same.
+    row = table_row_address(1, 3, 3)
+    run.signal(3)
+    run.wait(4)
+    run.reset(200)
+    run.quad(run.random_quad(combinations, prims))
+    run.traffic(60, combinations, prims, record_every=20)
+
+    run.apb_wait(3)
+    run.select_part(row, 0)
+    run.stage(run.block.read_table_part(row, 0))
+    run.apb_signal(4)
+    run.apb_write(TABLE_CMD, COMMAND_COMMIT, error=True)
+    run.apb_poll(STATUS, BANK_ACTIVE | COMPUTE_READY, BANK_ACTIVE | COMPUTE_READY)
+    run.apb_read(CTRL, 1)
     return run
 
 
@@ -912,6 +956,8 @@ def run_special():
         ((7, 1), "standard"),
         ((7, 2), "scrambled"),
         ((7, 3), "random"),
+        ((5, 1), "standard"),
+        ((5, 3), "alternating"),
     ]
     for combination, style in rows:
         run.write_rows(0, [combination], style)
@@ -921,12 +967,15 @@ def run_special():
 
     one = fp32(1)
     plain = ((0, 0, one), (one, 0, 0), (0, one, 0))
-    slot = iter(range(256))
+    slot = itertools.cycle(range(256))
 
+    # Each case goes to every tile
     def case(quad_fields, planes=plain, edges=((0, 0, 1),) * 3):
         index = next(slot)
         run.record(index, constant_record(planes, edges))
-        run.quad(Quad(prim=index, **quad_fields))
+        quad = Quad(prim=index, **quad_fields)
+        for _ in range(TILES):
+            run.quad(quad)
 
     def cover(*per_pixel):
         return sum(bits << (64 * c) for c, bits in enumerate(per_pixel))
@@ -1027,6 +1076,77 @@ def run_special():
         index = next(slot)
         run.record(index, record_bits, triangle)
         run.quad(run.random_quad(combinations, [index], noise=True))
+
+    # Empty coarse pixels in the last columns and rows, inside the edges and far outside them
+    for x, y in [(4093, 4093), (4095, 4094)]:
+        for rate, msaa in [(0, 0), (1, 1), (2, 2), (3, 0), (4, 3), (5, 1), (6, 2), (7, 0)]:
+            for edges in [((0, 0, 1),) * 3, ((0, 0, -(1 << 39)),) * 3]:
+                case(dict(x=x, y=y, rate=rate, msaa=msaa, cover=0), edges=edges)
+
+    # Sums of normal numbers below the smallest normal, in the sum of the products and in the addition of C, in
+    # each plane. The center of a 4x4 coarse pixel at (0, 0) is x = y = 2.
+    constant = (0, 0, one)
+    for sign in (1, -1):
+        just_above = fp32(sign * Fraction((1 << 23) + 1, 1 << 149))
+        three_halves = fp32(sign * Fraction(3, 1 << 127))
+        for terms in [
+            (just_above, 0, fp32(-sign * Fraction(1, 1 << 125))),
+            (just_above, fp32(-sign * Fraction(1, 1 << 126)), 0),
+            (three_halves, 0, fp32(-sign * Fraction(5, 1 << 127))),
+        ]:
+            for planes in [(terms, constant, constant), (constant, terms, constant), (constant, constant, terms)]:
+                case(dict(x=0, y=0, rate=6, msaa=2, cover=0), planes=planes)
+
+    # Products that cancel in A * x + B * y, leaving 2^-1 down to 2^-24 of the larger, in every plane
+    for i in range(24):
+        planes = []
+        for plane in range(3):
+            depth = (i + 8 * plane) % 24 + 1
+            sign = 1 if (i + plane) % 2 else -1
+            planes.append((fp32(sign), fp32(-sign * (1 - Fraction(1, 1 << depth))), 0))
+        case(dict(x=0, y=0, rate=6, msaa=2, cover=0), planes=planes)
+
+    # Products exactly halfway between two FP32 values, in both terms of every plane, tied to the even value below
+    # and above. The coefficient's lowest set bit moves down the significand.
+    for low_bit in range(13):
+        for even in (True, False):
+            coefficient, pixel = halfway_coefficient(rng, low_bit, even)
+            quad_fields = dict(x=pixel, y=pixel, rate=0, msaa=0, cover=0)
+            case(quad_fields, planes=((0, 0, one), (coefficient, 0, 0), (0, coefficient, 0)))
+            case(quad_fields, planes=((0, coefficient, 0), (0, coefficient, 0), (coefficient, 0, 0)))
+
+    # Means on all three edges at once, in each coarse pixel in turn, with one edge a step outside or none
+    for i in range(32):
+        rate, msaa = [(3, 2), (6, 2), (4, 3), (2, 2), (1, 1), (3, 0)][i % 6]
+        target = i % 4
+        outside_edge = i // 4 % 4
+        x = rng.randrange(0, 4000)
+        y = rng.randrange(0, 4000)
+        coverage = random_coverage(rng, rate, msaa) | 0b11 << 64 * target
+        quad = Quad(x=x, y=y, rate=rate, msaa=msaa, prim=0, cover=coverage)
+        search = sample_search(quad, block.quad_row(quad, 0), target)
+        origin_x, origin_y = coarse_pixel_origin(quad, target, *coarse_pixel_size(rate))
+        n = search.count
+        edges = []
+        for e in range(3):
+            a = rng.choice([-1, 1]) * rng.randrange(1, 1 << 15)
+            b = rng.choice([-1, 1]) * rng.randrange(1, 1 << 15)
+            total = a * (16 * n * origin_x + search.sum_x) + b * (16 * n * origin_y + search.sum_y)
+            edges.append((a, b, -(total // n) - int(e == outside_edge)))
+        case(dict(x=x, y=y, rate=rate, msaa=msaa, cover=coverage), edges=edges)
+
+    # Snapping to one of two covered samples, for every pair of lane groups and pairs within each group, where
+    # the row's ranks alternate 42 and 43: with equal ranks the lower index wins, one apart the higher index
+    pairs = []
+    for first, second in itertools.combinations(range(16), 2):
+        pairs.append((4 * first + 2 * rng.randrange(2), 4 * second + 2 * rng.randrange(2)))
+        pairs.append((4 * first + 1 + 2 * rng.randrange(2), 4 * second + 2 * rng.randrange(2)))
+    for group in range(16):
+        pairs.extend((4 * group + i, 4 * group + j) for i, j in [(0, 2), (1, 2), (1, 3), (0, 3)])
+    for i in range(0, len(pairs), 4):
+        coverage = sum((1 << first | 1 << second) << 64 * c for c, (first, second) in enumerate(pairs[i:i + 4]))
+        quad_fields = dict(x=rng.randrange(0, 4000), y=rng.randrange(0, 4000), rate=5, msaa=3, cover=coverage)
+        case(quad_fields, edges=((0, 0, -1),) * 3)
     return run
 
 

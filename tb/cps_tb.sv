@@ -602,6 +602,11 @@ module cps_tb;
       $display("run %s: %0d quads in a window of %0d cycles with %0d records and %0d table commands",
                test_name, best_quads, best_cycles, best_records, best_commands);
       $display("FIGURE quad_throughput %0.4f", throughput);
+
+      // Each record and table command may cost one quad slot, and nothing else may
+      if (best_quads < best_cycles - best_records - best_commands)
+        report_miss($sformatf("sustained throughput below one quad a cycle less records and table commands (%0d quads)",
+                              best_quads));
     end
     if (latency < 0)
       report_miss("no result was seen");

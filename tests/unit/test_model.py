@@ -45,6 +45,8 @@ ONE = 0x3F800000
         (0xFF800000, 0xBF800000, 0x7F800000),
         (0x80000000, 0x3F800000, 0x80000000),
         (0x7FA00000, ONE, CANONICAL_NAN),
+        (0x3F800002, 0x40A00000, 0x40A00002),  # 5 (1 + 2^-22) lies halfway and ties to even, down
+        (0x3F800001, 0x40400000, 0x40400002),  # 3 (1 + 2^-23) lies halfway and ties to even, up
     ],
 )
 def test_fmul(a, b, expected):
@@ -69,6 +71,8 @@ def test_fmul(a, b, expected):
         (0xFFC00001, ONE, CANONICAL_NAN),
         (0x00800001, 0x80800000, 0x00000000),  # 2^-149 flushes to +0
         (0x80800001, 0x00800000, 0x80000000),  # and to -0
+        (0x01400000, 0x81200000, 0x00000000),  # 2^-127 from normal operands flushes
+        (0x40000000, 0xBFFFFFFF, 0x34000000),  # 2 - (2 - 2^-23) cancels to 2^-23
     ],
 )
 def test_fadd(a, b, expected):
@@ -204,6 +208,16 @@ def test_mean_on_edge_is_inside():
 
     outside = evaluate_quad(quad.bits(), plain_record(((2, 0, -33), (0, 0, 1), (0, 0, 1))), corner_row([3, 1, 0, 2]))
     assert field(outside, 421, 4) & 1
+
+
+def test_empty_coarse_pixels_in_the_last_columns():
+    # Centers of 1x1 coarse pixels at columns 4095 and 4096 and rows 4094 and 4095
+    quad = Quad(x=4095, y=4094, rate=0, msaa=0, prim=0, cover=0)
+    result = evaluate_quad(quad.bits(), plain_record(), table_row([(8, 8, 0)]))
+    assert b1(result, 0) == bits(4095.5)
+    assert b1(result, 1) == bits(4096.5)
+    assert b2(result, 2) == bits(4095.5)
+    assert field(result, 425, 4) == 0b1111
 
 
 def test_illegal_rates_and_extra_coverage():
