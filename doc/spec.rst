@@ -346,6 +346,58 @@ the same edge as a record, for the same index, takes the buffered record (write 
 SRAM, which then holds it. The write buffer's control uses the reset two cycles late, so every accepted record is
 written even if ``rst_n`` asserts at once.
 
+Floorplan
+---------
+
+The outline is long and narrow, with the rasterizer to the north and the shader dispatcher to the south. The eight
+tiles stand in one row, four on each side of a center region that holds the SRAMs, the feeder, the collector and the
+APB target. Above the tiles a north strip carries each side's 847-bit broadcast bus east and west on M4 and M6, with
+its repeaters. Below them a south strip carries each side's 449-bit result bus back, with the OR stage of each tile
+placed in a fence under that tile. M7 is the top's only signal layer over the tiles and runs north and south, so no
+east-west bus crosses a tile. Every size below is derived by the floorplan scripts from the views and the netlist, and
+follows the tile when it is rebuilt (run top-01).
+
+================================= ========================= ===============================================
+item                              size                      derived from
+================================= ========================= ===============================================
+tile core                         84.24 um wide             1,560 sites, so the top comes out near 5:1
+tile height                       about 150 um              60% utilization of the scan netlist's cells
+tile pin bands                    2.16 um north and south   outside the core, so no M5 strap reaches a pin
+north strip                       40.5 um                   two 847-bit buses on M4 and M6, and repeaters
+south strip                       21.6 um                   two 449-bit buses on M4 and M6, and the OR fences
+channels between tiles            4.32 um                   at most 12 um; 10 steps of the 0.432 um grid
+center region                     about 359 um              what 52% utilization leaves at a 5:1 outline
+top die                           1,080.0 x 216.5 um        5.0 : 1
+top utilization                   52%                       cells, SRAMs and tiles over the core
+================================= ========================= ===============================================
+
+The plan put the east tiles mirrored (MY) so that their pin edges keep their sides. The kit's M3 and M5 tracks have
+offsets that no shift of a mirrored tile can match on both layers, and the router found no access to 1,432 mirrored M5
+pins (run top-04). Every tile therefore stands R0. Its broadcast pins still face north and its result pins south, and
+each bus bit reaches the same place on every tile.
+
+In the center the primitive-buffer SRAMs lie toward the north, near the quad and record pins, and the table SRAMs
+toward the APB path. Each SRAM's pin edge faces the feeder logic. The feeder's launch registers sit at the middle of
+the center, so the farthest tile's pins are about 500 um of wire away. Each broadcast bit is a chain of BUFx6f
+repeaters, one over each tile's pins and one between the launch registers and the first tile, so that no stage
+drives more than 120 um (run top-02). The result chains have a repeater beside each tile's result pin and each OR
+stage's output.
+
+The clock enters at the middle of the north edge. A trunk of BUFx24 repeaters runs west and east along the foot of
+the north strip to a balanced branch on each side, and delay buffers ahead of the earlier of the trunk and the top's
+register tree balance a tile's registers (one trunk delay and the tile's insertion delay of about 250 ps from its
+slow view) against the top's registers (run top-03). The SRAMs' clock pins hang on leaf buffers of the register tree.
+
+Power grid
+~~~~~~~~~~
+
+The tile has M1 and M2 followpins and M5 and M6 straps at a 5.4 um pitch, with its supply pins on M6. The top adds
+M5 straps over the SRAMs' M4 pins, M7 straps over the tiles and SRAMs, and an M8 and M9 mesh, fed at points on the M9
+straps. Static IR drop is at most 2% per rail, shared as 0.5% in the tile and 1.5% at the top. The top's feed pitch
+comes from a static estimate with each tile's power taken from its routed database at the typical corner (225 mW a
+tile): 10.8 um gives 0.84% and 21.6 um gives 1.66%, so the top is fed every 10.8 um (run top-01). This is an
+estimate until the tile's own sign-off power replaces it.
+
 Clocks, resets and modes
 ------------------------
 
