@@ -99,7 +99,10 @@ clean-tile:
 clean-top:
 	rm -rf $(TOP_DIR)
 
-# the top through global route
+# the tile from placement to GDS and views
+include flow/cps_tile/rules.mk
+
+# the top from its floorplan to GDS
 include flow/cps_top/rules.mk
 
 # bench runs in the simulator and in Verilator
@@ -107,3 +110,6 @@ include tools/bench.mk
 
 # checks of every landing
 include ci.mk
+
+# every level to GDS, sign-off and the own checks
+include signoff.mk

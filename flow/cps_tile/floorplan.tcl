@@ -1,7 +1,17 @@
 # cps_tile floorplan: core, rows, tracks, scan flops, taps and pins
+utl::teeStringBegin
 source flow/cps_tile/setup.tcl
+set setup_messages [utl::teeStringEnd]
 source flow/common/scan.tcl
 source flow/common/save.tcl
+
+# constraints that match nothing
+# The timer only warns of a name that matches no object, or of an exception left with an empty list (STA-0471 to
+# STA-0473), and then drops the constraint, so the flow stops on these warnings instead.
+set unmatched [regexp -all -inline -line {^\[WARNING STA-(?:[0-9]+\] .* not found\.|047[1-3]\] .*)$} $setup_messages]
+if {[llength $unmatched] > 0} {
+    error "constraints that match nothing: [join $unmatched {; }]"
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,11 +28,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# core: 70 um wide for the broadcast pins, as tall as 60% utilization needs, in an even number of rows
+# Core: 84.24 um wide, so that eight tiles in a row give the top an outline of about 5:1, and as tall as 60%
+# utilization needs, in an even number of rows. With the side margins the die is 86.4 um, 200 steps of the top's
+# 0.432 um macro grid, so the pins of a mirrored tile fall on the top's tracks too.
 set utilization 0.60
 set site_width 0.054
 set row_height 0.270
-set sites 1296
+set sites 1560
 set rows [expr {2 * int(ceil($cell_area / $utilization / ($sites * $site_width) / $row_height / 2))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
@@ -50,7 +62,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # pins
 # The broadcast needs more places than M5 alone has on the north edge. Three tracks between pins on M3 and M5
-# give about 1,100 places, more than M3 alone holds, so both layers are used.
+# give about 1,350 places, and M3 alone about 780, so both layers are used.
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* test_mode bc_wake bc_sel}] \
     -region top:[expr {$middle - 5}]-[expr {$middle + 5}]

@@ -24,10 +24,34 @@ if {[info exists ::env(INPUT_DB)]} {
     link_design cps_tile
 }
 
-read_sdc $::env(SDC)
+# The flow times scan enable and test mode as live inputs, not by the mode's case analysis, so that repair sees the
+# shift paths too: the chains get their hold repair and the scan enable its buffer tree. Both count from the
+# registers' mean clock arrival, as in the shift mode. Stages after the clock tree set ::clock_tree_built first.
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_input_delay {*}$::outside 0 [get_ports {scan_en test_mode}]
+}
+read_constraints
+
+# Extracted parasitics for both corners, which the kit's one set of rules serves. The constraints are read in
+# between, since the port budgets count from the extracted tree's mean arrival, and the parasitics again after
+# them, since a load that is set after the parasitics is timed wrongly until they are read again.
+proc read_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    read_constraints
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
 
 # wire values of the kit
 source $platform/setRC.tcl
 
-# Flops with Q and the scan flops stay out, as in synthesis, and no clock gate is added. SLVT waits for timing repair.
-set_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+# Flops with Q and the scan flops stay out, as in synthesis, and no clock gate is added. SLVT waits for timing repair,
+# whose stages lift the second bar and set the first again.
+set barred_cells {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $barred_cells
+set_dont_use *_ASAP7_75t_SL

@@ -1,0 +1,41 @@
+# Every level from the checkout to GDS, then the sign-off command and the own checks: make signoff
+
+SIGNOFF_DIR = $(BUILD_DIR)/signoff
+OWN_DIR = $(BUILD_DIR)/own_checks
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: signoff signoff-tile signoff-top own-checks
+
+# Each part runs even when an earlier one fails, since every failure is the next work; the last line counts them.
+signoff:
+	@mkdir -p $(OWN_DIR)
+	@passed=0; failed=0; \
+	for part in signoff-tile signoff-top own-checks; do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part; then \
+	        passed=$$((passed + 1)); echo "PASS  $$part"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL  $$part"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# tile: to GDS and views, then the whole sign-off run (SIGNOFF OPEN leaves the pending items listed)
+signoff-tile: gds-tile views-tile picture-tile
+	signoff run signoff/cps_tile.toml -j 8 --out $(SIGNOFF_DIR)/cps_tile
+
+# top: on the tile's views, to GDS, then its whole run, which also wants the tile's run above
+signoff-top: gds-top picture-top
+	signoff run signoff/cps_top.toml -j 4 --out $(SIGNOFF_DIR)/cps_top
+
+# targets that the sign-off command does not measure
+own-checks: eco-tile eco-top
+	@mkdir -p $(OWN_DIR)
+	$(CHECK_ENV) INPUT=$(TILE_DIR)/eco.odb $(ROUTER_RUN) signoff/scripts/check_fanout.tcl | tee $(OWN_DIR)/fanout.log
+	$(CHECK_ENV) INPUT=$(TILE_DIR)/eco.odb SPEF=$(TILE_DIR)/eco.spef $(ROUTER_RUN) signoff/scripts/check_stages.tcl \
+	    | tee $(OWN_DIR)/stages.log
+	$(CHECK_ENV) INPUT=$(TILE_DIR)/eco.odb $(ROUTER_RUN) signoff/scripts/check_vt.tcl | tee $(OWN_DIR)/vt_tile.log
+	$(CHECK_ENV) INPUT=$(TOP_DIR)/eco.odb TOP=cps_top $(ROUTER_RUN) signoff/scripts/check_vt.tcl | tee $(OWN_DIR)/vt_top.log
+	$(MAKE) --no-print-directory check-floorplan-tile | tee $(OWN_DIR)/floorplan_tile.log
+	$(MAKE) --no-print-directory check-floorplan-top | tee $(OWN_DIR)/floorplan_top.log
+	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck | tee $(OWN_DIR)/xcheck.log
