@@ -33,13 +33,14 @@ Plan review
        ``tr_*`` outputs stay unknown or stale. The last result would also stay on ``tr_*`` when traffic stops.
      - high
      - The gate's enable is occupancy including the output valid, the tile's reset, the wake-up, or ``test_mode``.
-     - Four-state simulation after reset with no traffic (not run yet). Bench run ``sparse`` (idle gaps longer than
-       the pipeline).
+     - Four-state simulation after reset with no traffic (tb/xcheck_tb.sv: 0 unknown control or result bits over
+       1,229 cycles). Bench run ``sparse`` (idle gaps longer than the pipeline) passes.
    * - The tile select reaches the clock-root gate too late. The gate is clocked earlier than the tile's registers by
        the tree delay, so the first quad after idle would lose beat 0.
      - high
      - The feeder sends a wake-up one cycle before beat 0, registered in the tile on the ungated clock.
-     - Bench run ``sparse``. Flat timing of the wake-up and select paths at the slow corner (not run yet).
+     - Bench run ``sparse`` passes. The tile's sign-off timing holds ``bc_wake`` and ``bc_sel`` to their 500 ps port
+       budget (setup +7.1 ps at SS, run tile-05). Flat timing across both levels has not been run.
    * - The south strip cannot carry four 449-bit tile buses a side to a central OR (about 66 um of strip against 22).
      - high
      - Each tile's result is ORed into its side's passing bus by OR gates in the strip under that tile.
@@ -48,8 +49,9 @@ Plan review
    * - The tile's north edge has too few pin slots for about 860 ``bc_*`` pins on M5 alone.
      - high
      - ``bc_*`` pins on M3 and M5, with the tile's M5 straps kept out of the pin band.
-     - Tile floorplan with pin placement and global route at the north edge (not run yet). The floorplan check holds
-       pin sides and layers.
+     - At 84 um the north edge has about 1,350 pin places on M3 and M5 for 862 pins (run tile-01). The routed tile
+       has no global-route overflow and no router violation (run tile-05). The floorplan check holds pin sides and
+       layers.
    * - ``rst_n`` alone moves quads to the other table bank, which software may be rewriting.
      - high
      - The master bank select stays in the APB registers, and the compute domain reloads it before ``quad_ready``
@@ -62,7 +64,8 @@ Plan review
    * - ``SEARCH_WIDTH`` = 16 would reload a tile's capture registers while the tile still searches its quad.
      - low
      - The RTL supports 32 and 64 only and rejects any other value at elaboration.
-     - Elaboration with 16, seen to fail (not run yet).
+     - Elaboration with 16 fails in Verilator and in synthesis' reader with "unknown module
+       'search_width_must_be_32_or_64'" (seen once while the tile was written).
 
 Second review
 -------------
