@@ -11,7 +11,8 @@ module cps_collector
   output logic [RESULT_BITS-1:0] res_data
 );
 
-  logic reset_late_n;
+  logic                        reset_late_n;
+  logic [RESULT_USED_BITS-1:0] res_used;
 
   // res_valid sees the reset one cycle after the tiles do. A result that a tile still presents at the edge where
   // the tiles' reset takes effect then leaves whole, and res_data is zero whenever res_valid is low.
@@ -28,7 +29,10 @@ module cps_collector
   end
 
   always_ff @(posedge clk) begin
-    res_data <= chain_west[RESULT_BITS-1:0] | chain_east[RESULT_BITS-1:0];
+    res_used <= chain_west[RESULT_USED_BITS-1:0] | chain_east[RESULT_USED_BITS-1:0];
   end
+
+  // The result format ends below the top bits, and the tiles drive them low, so no register holds them.
+  assign res_data = {{(RESULT_BITS - RESULT_USED_BITS){1'b0}}, res_used};
 
 endmodule

@@ -10,8 +10,9 @@ package cps_top_pkg;
   localparam int BEAT0_ROW_BITS = BEAT_BITS - QUAD_BITS;
   localparam int BEAT1_BITS = PAYLOAD_BITS - BEAT_BITS;
 
-  // Result chain of one side, valid above the data
+  // Result chain of one side, valid above the data; result bits from RESULT_USED_BITS up are zero
   localparam int CHAIN_BITS = RESULT_BITS + 1;
+  localparam int RESULT_USED_BITS = 430;
 
   // Memories
   localparam int RECORD_WORDS = 4;
