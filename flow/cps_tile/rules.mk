@@ -42,9 +42,10 @@ $(TILE_DIR)/eco.odb $(TILE_DIR)/eco.def $(TILE_DIR)/eco.v &: $(TILE_DIR)/eco.has
 $(TILE_VIEWS_DIR)/views.hash: $(TILE_DIR)/eco.odb flow/cps_tile/views.tcl constraints/cps_tile.func.sdc
 $(TILE_VIEWS_DIR)/views.hash: STAGE_SETTINGS = $(ROUTER_RUN) $(ROUTER_VERSION) $(PLATFORM_DIR)
 
-TILE_VIEW_FILES = $(addprefix $(TILE_VIEWS_DIR)/cps_tile,.lef .v .sdc .slow.lib .fast.lib .slow.spef .fast.spef)
+TILE_VIEW_FILES = $(addprefix $(TILE_VIEWS_DIR)/cps_tile,.lef .v .sdc .slow.lib .typical.lib .fast.lib .slow.spef \
+	.typical.spef .fast.spef)
 $(TILE_VIEW_FILES) &: $(TILE_VIEWS_DIR)/views.hash
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	    $(TILE_ROUTER_ENV) VIEWS=$(TILE_VIEWS_DIR) CORNER=$$corner INPUT_DB=$(TILE_DIR)/eco.odb \
 	    $(ROUTER_RUN) flow/cps_tile/views.tcl 2>&1 | tee $(TILE_DIR)/logs/views_$$corner.log; \
 	done
