@@ -67,9 +67,12 @@ ci-early-tile: $(TILE_DIR)/place.def
 	signoff run signoff/cps_tile.toml --early $< --out $(CI_DIR)/signoff/cps_tile.early | tee $(CI_DIR)/early_tile.txt
 	$(call early_verdict,$(CI_DIR)/early_tile.txt)
 
-ci-early-top: $(TOP_DIR)/synth.v
-	mkdir -p $(CI_DIR)
-	signoff run signoff/cps_top.toml --early $< --out $(CI_DIR)/signoff/cps_top.early | tee $(CI_DIR)/early_top.txt
+# CI does not route the tile, so the top is judged on the tile's views from its placed database.
+ci-early-top: $(TOP_DIR)/synth.v tile-views
+	mkdir -p $(CI_DIR)/tile/views
+	cp $(addprefix $(TOP_VIEWS)/cps_tile,.lef .slow.lib .typical.lib .fast.lib) $(CI_DIR)/tile/views/
+	signoff run signoff/cps_top.toml --early $< -D tile=$(CI_DIR)/tile --out $(CI_DIR)/signoff/cps_top.early \
+	    | tee $(CI_DIR)/early_top.txt
 	$(call early_verdict,$(CI_DIR)/early_top.txt)
 
 ci-own-checks:

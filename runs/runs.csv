@@ -4,3 +4,8 @@ tile-02-tree,cps_tile,cts,-25.6,-25.7,7.4,,,8201,31808cb,large LVT tree buffers 
 tile-03-route,cps_tile,eco,-12.6,-12.6,9.9,0,0,8254,31808cb,routed and ECO; sign-off timing -12.1 ps on the same gate enable
 tile-04-gate,cps_tile,eco,3.5,0,3.9,0,0,7764,31808cb,ICGx2 LVT at the tree root; newer RTL; ECO found nothing to repair
 tile-05-signoff,cps_tile,eco,7.1,0,6.9,0,0,7803,e0be07e,signoff PASS; constraints read after extraction; ECO added 695 hold buffers; 8.3% SLVT
+top-01-floorplan,cps_top,pdn,,,,,,118724,a194d61,routed tile views; die 1080.0 x 216.5 um; core 1075.7 x 212.2 um; 52.0% utilization; M9 feed points every 10.8 um
+top-02-repeaters,cps_top,place,0.8,0,0.9,,,122195,a194d61,designed broadcast and result repeaters; SLVT barred at placement (39% with it)
+top-03-trunk,cps_top,cts,-87.0,-52544,1.0,,,122614,a194d61,balanced trunk: tiles 386 + 248 ps against registers 644 ps; memories on own leaves
+top-04-mirror,cps_top,route,,,,,1432,,a194d61,mirrored east tiles: 1432 M5 pins without access (DRT-0073); tiles now R0
+top-05-route,cps_top,eco,-2.9,-54,4.1,2,0,122948,a194d61,global overflow 2 (strips 0); ECO rebalance and 6.3% SLVT

@@ -52,8 +52,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Macros stand on multiples of 0.432 um, a common step of the sites and of the M3 and M5 tracks, so the
-# pins of an unmirrored tile fall on the top's tracks.
+# Macros stand on multiples of 0.432 um, a common step of the sites and of the M3 and M5 tracks, so every
+# tile's pins fall on the top's tracks.
 set row_height 0.270
 set step 0.432
 
@@ -85,7 +85,8 @@ set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
 set core_width [expr {2 * $step * round($core_width / (2 * $step))}]
 set center [expr {$core_width - 2 * $side_tiles * $tile_width - 2 * ($side_tiles - 1) * $channel}]
 
-# The feeder's launch registers get a fence at the middle of the center, as wide as half density needs.
+# The feeder's launch registers get a fence at the middle of the center, as wide as a density of 0.35 needs. At
+# half density global routing overflowed where the buses leave the fence.
 set launch_area 0.0
 foreach cell [get_cells u_feeder.feed_bus_*] {
     set master [$db findMaster [get_property $cell ref_name]]
@@ -95,7 +96,7 @@ foreach cell [get_cells u_feeder.feed_bus_*] {
     }
     set launch_area [expr {$launch_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set feeder_width [expr {$step * ceil($launch_area / 0.5 / $band / $step)}]
+set feeder_width [expr {$step * ceil($launch_area / 0.35 / $band / $step)}]
 
 # Tables fill two columns west of the fence, records four columns east of it, each with its pin channel.
 set west_need [expr {$feeder_width / 2 + 2 * ($table_width + $table_channel) + $halo}]
@@ -124,23 +125,10 @@ set center_x1 [expr {$middle + $center / 2}]
 set band_y0 [expr {$core_y0 + $south_strip}]
 set band_y1 [expr {$band_y0 + $band}]
 
-# A mirrored tile can have its M3 or its M5 pins on the top's tracks, never both, because the kit's M3 and M5
-# track offsets do not mirror alike. The east tiles are shifted west by under one M3 pitch to put M3 on track,
-# which leaves M5 pins 6 nm off their tracks, inside the 24 nm pins.
-set grid [[$block findTrackGrid [[$db getTech] findLayer M3]] getGridPatternX 0]
-lassign $grid track_origin track_count track_step
-foreach mterm [[$db findMaster cps_tile] getMTerms] {
-    foreach mpin [$mterm getMPins] {
-        foreach geometry [$mpin getGeometry] {
-            if {[[$geometry getTechLayer] getName] eq "M3"} {
-                set pin_center [expr {([$geometry xMin] + [$geometry xMax]) / 2}]
-            }
-        }
-    }
-}
-
-# Tile t stands on side t % 2 (west, east) at position t / 2 from the center, as the RTL numbers them. East tiles
-# are mirrored so that their broadcast and result pins keep to the north and south edges.
+# Tile t stands on side t % 2 (west, east) at position t / 2 from the center, as the RTL numbers them. Every tile
+# stands R0, its broadcast pins on the north edge and its result pins on the south. The east tiles are not mirrored:
+# a mirrored tile's M3 and M5 pins cannot both fall on the top's tracks, and the router found no way into 358 of
+# the M5 pins of each mirrored tile even with tracks of their own.
 set tile_of {}
 foreach tile $tiles {
     lassign $tile name inst
@@ -148,13 +136,10 @@ foreach tile $tiles {
     set position [expr {$index / 2}]
     if {$index % 2 == 0} {
         set x [expr {$center_x0 - ($position + 1) * $tile_width - $position * $channel}]
-        place_macro -macro_name $name -location [list $x $band_y0] -orientation R0
     } else {
-        set x [database_units [expr {$center_x1 + $position * ($tile_width + $channel)}]]
-        set pin [expr {$x + [database_units $tile_width] - $pin_center}]
-        set x [expr {$x + ($track_origin - $pin) % $track_step - $track_step}]
-        place_macro -macro_name $name -location [list [microns $x] $band_y0] -orientation MY -exact
+        set x [expr {$center_x1 + $position * ($tile_width + $channel)}]
     }
+    place_macro -macro_name $name -location [list $x $band_y0] -orientation R0
     $inst setPlacementStatus FIRM
     dict set tile_of [string range $name 0 [string last . $name]-1] $inst
 }
@@ -208,9 +193,10 @@ foreach first $memories {
     }
 }
 
-# fence for the launch registers at the middle of the center
+# Fence for the launch registers at the middle of the center. Other cells may stand in it too, since the clock
+# tree's leaf buffers for these registers must, or their clock wires reach in from outside with slow edges.
 set region [odb::dbRegion_create $block feeder_launch]
-$region setRegionType EXCLUSIVE
+$region setRegionType INCLUSIVE
 odb::dbBox_create $region [database_units [expr {$middle - $feeder_width / 2}]] [database_units $band_y0] \
     [database_units [expr {$middle + $feeder_width / 2}]] [database_units $band_y1]
 foreach cell [get_cells u_feeder.feed_bus_*] {
@@ -259,7 +245,7 @@ foreach tile $tiles {
 }
 
 # routing layers: M7 is the top's last signal layer, M8 and M9 carry only power
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # pins: clk and rst_n at the middle of the north edge, quads and records over the center, results under it,
 # APB and scan on the west edge

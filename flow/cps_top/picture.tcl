@@ -1,4 +1,4 @@
-# Picture of cps_top from its DEF
+# Picture of the routed cps_top from its DEF
 set platform $::env(PLATFORM_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -11,8 +11,7 @@ foreach lef $::env(MEMORY_LEFS) {
 read_lef $::env(VIEWS)/cps_tile.lef
 read_def $::env(DEF)
 
-# cells, macros and fences, without the power grid, taps and routing
-save_image -resolution 0.15 \
+# cells, macros and signal routes, without the power grid, fill and taps, at about one pixel a micron
+save_image -resolution 0.8 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/* false} -display_option [list "Shape Types/Routing/*" false] \
-    -display_option {Misc/Regions true} [file normalize $::env(IMAGE)]
+    -display_option {Instances/Physical/* false} [file normalize $::env(IMAGE)]

@@ -39,10 +39,31 @@ if {[info exists ::env(INPUT_DB)]} {
     link_design cps_top
 }
 
-read_sdc $::env(SDC)
+# Scan enable and test mode are live inputs in the flow, where the functional mode holds them by case analysis.
+# Repair then sees the shift paths as well, so the chains get hold repair and the scan enable a buffer tree. Both
+# settle long before any capture, held in the functional mode and given 7 ns in the shift mode, so only their hold
+# is timed here. The same holds for the chains' links, which shift at 10 ns: the last link into a far tile spans
+# some 450 um. Stages after the clock tree set ::clock_tree_built first, so that port budgets count from the mean
+# clock arrival.
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_input_delay {*}$::outside 0 [get_ports {scan_en test_mode}]
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    set links [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
+    if {[llength $links] > 0} {
+        set_false_path -setup -to $links
+    }
+    set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name == cps_tile" *] -filter "name =~ scan_in*"]
+}
+read_constraints
 
 # wire values of the kit
 source $platform/setRC.tcl
 
-# Flops with Q and the scan flops stay out, as in synthesis, and no clock gate is added. SLVT waits for timing repair.
-set_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+# Flops with Q stay out, as in synthesis, and no clock gate is added. The floorplan swaps every flop for a scan flop,
+# so repair may size the scan flops. SLVT waits for the repairs on routes, whose stages lift the second bar and set
+# the first again: allowed at placement, repair made 40% of the cells SLVT against a cap of 35%.
+set barred_cells {DFFHQx4_* DFFLQx4_* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $barred_cells
+set_dont_use *_ASAP7_75t_SL

@@ -5,7 +5,7 @@ set corner $::env(CORNER)
 file mkdir $views
 
 # One corner a session, or the fast model takes the slow clock-to-output.
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 set families {{AO 211120 .lib.gz} {INVBUF 220122 .lib.gz} {OA 211120 .lib.gz} {SEQ 220123 .lib} {SIMPLE 211120 .lib.gz}}
 foreach vt {RVT LVT SLVT} {
     foreach family $families {

@@ -148,17 +148,12 @@ foreach inst $tiles {
 check [expr {[llength $west] == [llength $east] && [llength $west] > 0}] \
     "[llength $west] tiles west and [llength $east] east of the middle"
 set wrong {}
-foreach pair $west {
+foreach pair [concat $west $east] {
     if {[[lindex $pair 1] getOrient] ne "R0"} {
         lappend wrong [plain [[lindex $pair 1] getName]]
     }
 }
-foreach pair $east {
-    if {[[lindex $pair 1] getOrient] ne "MY"} {
-        lappend wrong [plain [[lindex $pair 1] getName]]
-    }
-}
-check [expr {[llength $wrong] == 0}] "west tiles R0, east tiles MY[listed $wrong]"
+check [expr {[llength $wrong] == 0}] "every tile R0, broadcast pins north and result pins south[listed $wrong]"
 set widest 0.0
 foreach side [list $west $east] {
     set row [lsort -integer -index 0 $side]
@@ -363,18 +358,76 @@ foreach inst $cells {
     }
 }
 check [expr {$scan > 0 && [llength $plain_flops] == 0}] "$scan scan flops, [llength $plain_flops] flops without scan[listed $plain_flops]"
-set own 0
-foreach inst $cells {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        set input [[$inst findITerm SI] getNet]
-        if {$input ne "NULL" && $input eq [[$inst findITerm QN] getNet]} {
-            incr own
+
+# Chains: each scan input through its flops to the chain's end, a tile's first chain or a scan output, across the
+# buffers that repair put on the links. A synchronizer's first stage is followed at once by its second, and no chain
+# ends on one.
+proc reach {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    lappend found [list port [plain [$bterm getName]]]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI" && [string match SDF* $master]} {
+                    lappend found [list flop $inst]
+                } elseif {$master eq "cps_tile" && $pin eq "scan_in\[0\]"} {
+                    lappend found [list tile [plain [$inst getName]]]
+                } elseif {[regexp {^(BUF|HB)} $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+set chained 0
+set chain_faults {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set ends {}
+    while {$net ne "NULL" && [llength $flops] < 100000} {
+        set found [reach $net]
+        set flop [lsearch -inline -index 0 $found flop]
+        if {$flop eq ""} {
+            set ends [lmap item $found {lindex $item 1}]
+            break
+        }
+        set inst [lindex $flop 1]
+        lappend flops [plain [$inst getName]]
+        set net [[$inst findITerm QN] getNet]
+    }
+    incr chained [llength $flops]
+    if {[llength $flops] == 0 || [llength $ends] != 1} {
+        lappend chain_faults "chain $chain: [llength $flops] flops, ends on [expr {[llength $ends] ? $ends : "nothing"}]"
+        continue
+    }
+    for {set i 0} {$i < [llength $flops]} {incr i} {
+        set name [lindex $flops $i]
+        if {[regexp {^(.*sync)\.stage1} $name -> prefix]} {
+            set after [lindex $flops $i+1]
+            if {![string match "${prefix}.data_out*" $after]} {
+                lappend chain_faults "chain $chain: $name is followed by [expr {$after eq "" ? "the chain's end" : $after}]"
+            }
         }
     }
+    note "chain $chain: [llength $flops] flops, then [join $ends]"
 }
-if {$own > 0} {
-    note "$own scan inputs still on their own flop's output: chains not stitched yet"
-}
+check [expr {$chain > 0 && [llength $chain_faults] == 0 && $chained == $scan}] \
+    "$chain chains hold $chained of $scan scan flops, synchronizer stages in order[listed $chain_faults]"
 
 if {$failures > 0} {
     puts "check_floorplan_top: $failures failed"

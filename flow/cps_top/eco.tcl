@@ -1,0 +1,83 @@
+# cps_top ECO on the routed database: the trunk's balance and the last setup and hold misses, by extracted
+# parasitics; then the final netlist and each corner's parasitics
+set ::clock_tree_built 1
+source flow/cps_top/setup.tcl
+source flow/cps_top/repeaters.tcl
+source flow/cps_top/trunk.tcl
+source flow/common/save.tcl
+source flow/common/report.tcl
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+set_propagated_clock [all_clocks]
+
+# routed timing, by extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_start.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco_start.spef
+}
+report_stage eco_start
+
+# Places and routes what the steps below changed, fill taken out first.
+proc route_changes {script} {
+    remove_fillers
+    global_route -start_incremental
+    uplevel #0 $script
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    refresh_parasitics extracted
+}
+
+# The trunk's wires read differently extracted than on the global routes, so the balance is taken again. New cells
+# on a routed design cannot be extracted before they are routed, so the buffers that the difference asks for go in
+# together.
+set difference [trunk_difference $::env(VIEWS)/cps_tile.slow.lib extracted]
+set count [expr {abs($difference) < 16 ? 0 : int(round(abs($difference) / 31.0))}]
+if {$count > 0} {
+    route_changes {
+        for {set added 0} {$added < $count} {incr added} {
+            add_balance_buffer $difference
+        }
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
+    trunk_difference $::env(VIEWS)/cps_tile.slow.lib extracted
+}
+
+# Setup repair may use SLVT for the few ends that need it. Design repair stays out, as at global route: it would
+# buffer some 20,000 nets against crosstalk, which no limit asks for.
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+    route_changes {
+        unset_dont_use *_ASAP7_75t_SL
+        set_dont_use $barred_cells
+        repair_timing -setup
+        unset_dont_touch [repeater_nets]
+        repair_timing -hold -hold_margin 3
+        set_dont_touch [repeater_nets]
+    }
+} else {
+    puts "eco: no setup or hold miss"
+}
+check_antennas -report_file $build/reports/eco_antennas.txt
+
+set fill {}
+foreach flavour {R L SL} {
+    lappend fill FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill
+global_connect
+check_placement
+
+# final database and netlist, the netlist without fill and taps, which have no logic
+save_stage eco
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/eco.v
+
+# Final parasitics. The kit has one set of extraction rules, so both corners' files hold the same values.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {slow fast} {
+    write_spef $build/eco.$corner.spef
+    read_spef -corner $corner $build/eco.$corner.spef
+}
+report_stage eco
