@@ -44,8 +44,8 @@ Plan review
    * - The south strip cannot carry four 449-bit tile buses a side to a central OR (about 66 um of strip against 22).
      - high
      - Each tile's result is ORed into its side's passing bus by OR gates in the strip under that tile.
-     - Top placement and global route with the south strip's overflow (not run yet). Flat timing from the farthest
-       tile to the collector (not run yet).
+     - Top global route: both strips route with no overflow on any layer, the south strip's M6 at 59.6% (run
+       top-05). Flat timing from the farthest tile to the collector has not been run.
    * - The tile's north edge has too few pin slots for about 860 ``bc_*`` pins on M5 alone.
      - high
      - ``bc_*`` pins on M3 and M5, with the tile's M5 straps kept out of the pin band.
