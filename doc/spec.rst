@@ -313,7 +313,9 @@ Clock gate
 
 Each tile has one clock gate at its clock root. It is enabled by the tile's pipeline occupancy (including the output
 register's valid bit, so the output clears after the last result), by the tile's reset, by the registered wake-up,
-and by ``test_mode``. The wake-up register and the gate itself run on the ungated clock. The feeder raises a tile's
+and by ``test_mode``. The wake-up register and the gate itself run on the ungated clock. The layout sizes the gate
+to ICGx2 in LVT, because at the root of an 8,000-register tree the RTL's ICGx1 has 70 ps of setup at the slow
+corner and its enable from the reset missed (run tile-04). The feeder raises a tile's
 ``bc_wake`` one cycle before beat 0, because the gate is clocked earlier than the tile's registers by the tile's
 tree delay and a select that arrives in the same cycle would miss it.
 
