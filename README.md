@@ -9,6 +9,8 @@ hardened tiles (`cps_tile`) and a top level (`cps_top`) with eight SRAMs.
 
 ![routed cps_tile, 86.4 x 150.1 um, run tile-05 (picture made by flow/cps_tile/picture.tcl)](doc/cps_tile.png)
 
+The routed top (run top-05, picture made by flow/cps_top/picture.tcl) is in doc/cps_top.png.
+
 ## Targets and results
 
 Figures come from the runs named in the last column (records in runs/, each naming the commit it was built from); the
