@@ -8,7 +8,7 @@ patience = 4
 # the tile's build and its hand-off views, one timing view a corner
 [vars]
 tile = "build/cps_tile"
-tile_views = "build/cps_tile/views"
+views = "build/cps_tile/views"
 
 # The grid's feed points, written by the power grid stage
 [[rebuilt]]
@@ -31,9 +31,9 @@ sdc = ["constraints/cps_top.shift.sdc"]
 # hardened tile, from its routed hand-off views
 [[macro]]
 name = "cps_tile"
-lef = "$tile/views/cps_tile.lef"
+lef = "$views/cps_tile.lef"
 gds = "$tile/cps_tile.gds"
-lib = { slow = "$tile/views/cps_tile.slow.lib", typical = "$tile/views/cps_tile.typical.lib", fast = "$tile/views/cps_tile.fast.lib" }
+lib = { slow = "$views/cps_tile.slow.lib", typical = "$views/cps_tile.typical.lib", fast = "$views/cps_tile.fast.lib" }
 
 # primitive buffer
 [[macro]]
@@ -45,9 +45,10 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# Scan flops, their chains and the scan outputs are added in the layout.
+# Scan flops, their chains and the scan outputs are added in the layout. Chains 0 to 7 enter each tile's first chain
+# from the top's last flop of the chain instead of the port, and a tile reads scan_in only while scan_en is high.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "cps_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops at the floorplan and stitched into chains after global placement"
@@ -121,6 +122,12 @@ scheme = "qualified"
 from = ["u_sample_tables.table_read_data"]
 to = ["u_apb_target.table_data"]
 reason = "held from the table read until the next command; taken when u_ack_sync shows the acknowledge"
+
+# APB registers are 32-bit words, so the byte address's two low bits select nothing.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the interface ignores apb_paddr[1:0]: every register is a 32-bit word"
 
 # The result format ends at bit 429, and the port keeps the interface's 448 bits.
 [[allow]]

@@ -46,13 +46,14 @@ if {$count > 0} {
     trunk_difference $::env(VIEWS)/cps_tile.slow.lib extracted
 }
 
-# Setup repair may use SLVT for the few ends that need it. Design repair stays out, as at global route: it would
-# buffer some 20,000 nets against crosstalk, which no limit asks for.
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+# Setup repair may use SLVT for the few ends that need it, and aims 30 ps past the flow's extraction, which
+# sign-off's read 25 ps worse. Design repair stays out, as at global route: it would buffer some 20,000 nets
+# against crosstalk, which no limit asks for.
+if {[worst_slack -max] < 30 || [worst_slack -min] < 0} {
     route_changes {
         unset_dont_use *_ASAP7_75t_SL
         set_dont_use $barred_cells
-        repair_timing -setup
+        repair_timing -setup -setup_margin 30
         unset_dont_touch [repeater_nets]
         repair_timing -hold -hold_margin 3
         set_dont_touch [repeater_nets]

@@ -59,11 +59,17 @@ foreach name $repeaters {
 stitch_scan_chains
 
 # Result repeaters, BUFx6f on at most 100 um of wire each, over the 40 rows of the south strip below the OR stages'
-# fences. The OR gates then drive only their repeaters, and stay as they are, in their fences under the tiles.
+# fences. The OR gates then drive only their repeaters. They take the strongest size here and stay as they are,
+# in their fences under the tiles: repair would rebuild them as new cells that no fence holds.
 set repeaters [concat $repeaters [build_result_repeaters BUFx6f_ASAP7_75t_L 100.0 40]]
 global_connect
 set_dont_touch [get_cells $repeaters]
 set_dont_touch [repeater_nets]
+foreach cell [get_cells -hierarchical *.u_result_or/*] {
+    if {[string match OR2x* [get_property $cell ref_name]]} {
+        replace_cell $cell OR2x6_ASAP7_75t_L
+    }
+}
 set_dont_touch [get_cells -hierarchical *.u_result_or/*]
 puts "bus repeaters: [llength $repeaters]"
 

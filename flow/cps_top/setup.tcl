@@ -42,9 +42,10 @@ if {[info exists ::env(INPUT_DB)]} {
 # Scan enable and test mode are live inputs in the flow, where the functional mode holds them by case analysis.
 # Repair then sees the shift paths as well, so the chains get hold repair and the scan enable a buffer tree. Both
 # settle long before any capture, held in the functional mode and given 7 ns in the shift mode, so only their hold
-# is timed here. The same holds for the chains' links, which shift at 10 ns: the last link into a far tile spans
-# some 450 um. Stages after the clock tree set ::clock_tree_built first, so that port budgets count from the mean
-# clock arrival.
+# is timed here, and so are the links into the scan flops, which the functional mode does not time. The links into
+# the tiles' first chains stay timed at the clock's period: the tiles' views time them in every mode, and the
+# last link into a far tile spans some 450 um. Stages after the clock tree set ::clock_tree_built first, so that
+# port budgets count from the mean clock arrival.
 proc read_constraints {} {
     read_sdc $::env(SDC)
     unset_case_analysis [get_ports {scan_en test_mode}]
@@ -54,7 +55,6 @@ proc read_constraints {} {
     if {[llength $links] > 0} {
         set_false_path -setup -to $links
     }
-    set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name == cps_tile" *] -filter "name =~ scan_in*"]
 }
 read_constraints
 

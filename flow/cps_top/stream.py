@@ -25,6 +25,13 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
+# The tile's GDS brings via cells of the same names as the top's but of other sizes, so the top's own vias take
+# names of their own before the libraries are read.
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.name.startswith("VIA"):
+        cell.name = f"{top.name}_{cell.name}"
+
 # Cells come in as empty placeholders of their masters' names, and the libraries fill them. The tile's GDS holds
 # the kit's cells too, so each library replaces a cell of the same name rather than adding to it.
 replace = pya.LoadLayoutOptions()
@@ -34,7 +41,7 @@ for library in cell_libraries:
 
 used = set(top.called_cells())
 empty = [layout.cell(index).name for index in used
-         if layout.cell(index).is_empty() and not layout.cell(index).name.startswith("VIA")
+         if layout.cell(index).is_empty() and "VIA" not in layout.cell(index).name
          and layout.cell(index).name not in black_boxes]
 if empty:
     print(f"cells without a layout: {len(empty)}, such as {sorted(empty)[:5]}")

@@ -304,8 +304,13 @@ foreach net [$block getNets] {
             }
         }
     } elseif {[$net getWire] ne "NULL"} {
-        foreach box [[$net getWire] getGeometry] {
-            dict set wire_layers [[$box getTechLayer] getName] 1
+        # every layer that the decoder passes, up to its end of the wire (opcode 12)
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != 12} {
+            if {$opcode <= 3 || $opcode == 6 || $opcode == 7} {
+                dict set wire_layers [[$decoder getLayer] getName] 1
+            }
         }
     }
 }
