@@ -3,7 +3,7 @@
 include tools/equivalence.mk
 
 CI_DIR = $(BUILD_DIR)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # in this order, up to the first that fails
 CI_STEPS := model cases unit-fp function-tile function-top place-tile check-floorplan-tile equivalence-tile \
