@@ -39,3 +39,4 @@ own-checks: eco-tile eco-top
 	$(MAKE) --no-print-directory check-floorplan-tile | tee $(OWN_DIR)/floorplan_tile.log
 	$(MAKE) --no-print-directory check-floorplan-top | tee $(OWN_DIR)/floorplan_top.log
 	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck | tee $(OWN_DIR)/xcheck.log
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-tile scan-top

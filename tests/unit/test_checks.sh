@@ -64,6 +64,15 @@ else
   failures=$((failures + 1))
 fi
 
+# scan shift: in a small tile netlist, chain 1 is cut and chain 2 is one flop short
+expect_failure scan_shift '^FAIL scan_shift tile chains=2/4$' \
+  make --no-print-directory -f tools/scan.mk scan-tile SCAN_TILE_NETLIST=$cases/scan_tile_case.v \
+  SCAN_TILE_LENGTHS="3 3 3 4" SCAN_DIR=$build/scan SCAN_LOG_DIR=$build/scan
+if ! grep -q '^chain 2 clk: 2 flops, not inverting, expected 3 flops, inverting$' "$build/scan_shift.log"; then
+  echo "not ok  scan_shift: the short chain was not measured at 2 flops"
+  failures=$((failures + 1))
+fi
+
 if [ "$failures" -gt 0 ]; then
   echo "test_checks: $failures cases did not fail as expected"
   exit 1
