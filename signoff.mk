@@ -25,7 +25,7 @@ signoff-tile: gds-tile views-tile picture-tile
 	signoff run signoff/cps_tile.toml -j 8 --out $(SIGNOFF_DIR)/cps_tile
 
 # top: on the tile's views, to GDS, then its whole run, which also wants the tile's run above
-signoff-top: gds-top picture-top
+signoff-top: gds-top views-top picture-top
 	signoff run signoff/cps_top.toml -j 4 --out $(SIGNOFF_DIR)/cps_top
 
 # targets that the sign-off command does not measure
@@ -40,3 +40,24 @@ own-checks: eco-tile eco-top
 	$(MAKE) --no-print-directory check-floorplan-top | tee $(OWN_DIR)/floorplan_top.log
 	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck | tee $(OWN_DIR)/xcheck.log
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-tile scan-top
+	$(MAKE) --no-print-directory flat-timing
+
+# The top timed flat with every tile as its routed netlist and parasitics: setup at the slow corner, hold at the fast
+# one, one session each. Both corners run, and the target fails if either does.
+FLAT_DIR = $(BUILD_DIR)/flat
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(TOP_DIR)/eco.v SDC=constraints/cps_top.func.sdc \
+	TILE_NETLIST=$(TILE_VIEWS_DIR)/cps_tile.v MEMORY_LIBS="$(MEMORY_LIBS)" MEMORY_LEFS="$(MEMORY_LEFS)"
+
+.PHONY: flat-timing
+
+flat-timing: $(TOP_DIR)/eco.v $(TOP_DIR)/eco.slow.spef $(TOP_DIR)/eco.fast.spef $(TILE_VIEWS_DIR)/cps_tile.v \
+	$(TILE_VIEWS_DIR)/cps_tile.slow.spef $(TILE_VIEWS_DIR)/cps_tile.fast.spef
+	@mkdir -p $(OWN_DIR) $(FLAT_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	    $(FLAT_ENV) CORNER=$$corner SPEF=$(TOP_DIR)/eco.$$corner.spef \
+	    TILE_SPEF=$(TILE_VIEWS_DIR)/cps_tile.$$corner.spef REPORT=$(FLAT_DIR)/flat_$$corner.txt \
+	    $(ROUTER_RUN) signoff/scripts/flat_timing.tcl > $(OWN_DIR)/flat_$$corner.log 2>&1 || failed=1; \
+	    tail -n 1 $(OWN_DIR)/flat_$$corner.log; \
+	done; \
+	[ $$failed -eq 0 ]
