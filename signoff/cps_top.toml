@@ -7,18 +7,19 @@ patience = 4
 
 # the tile's build and its hand-off views, one timing view a corner
 [vars]
+top = "build/cps_top"
 tile = "build/cps_tile"
 views = "build/cps_tile/views"
 
 # The grid's feed points, written by the power grid stage
 [[rebuilt]]
 committed = "signoff/cps_top.sources.toml"
-built = "build/cps_top/power_sources.toml"
+built = "$top/power_sources.toml"
 
 [files]
-synth = "build/cps_top/synth.v"
-def = "build/cps_top/eco.def"
-gds = "build/cps_top/cps_top.gds"
+synth = "$top/synth.v"
+def = "$top/eco.def"
+gds = "$top/cps_top.gds"
 
 [[mode]]
 name = "func"

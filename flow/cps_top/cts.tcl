@@ -124,9 +124,7 @@ estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.txt
 report_stage cts_tree
 
-# Setup repair at the slow corner. From here on repair may size the bus repeaters, while their wires stay as they
-# are but for hold buffers.
-unset_dont_touch [get_cells {bc_*_repeater_* result_repeater_*}]
+# setup repair at the slow corner
 repair_timing -setup
 detailed_placement
 

@@ -46,16 +46,41 @@ if {$count > 0} {
     trunk_difference $::env(VIEWS)/cps_tile.slow.lib extracted
 }
 
+# Hold buffers on the worst path of each end within 30 ps of missing setup, where that end has 15 ps of hold in hand
+# at the fast corner. The earlier stages' estimates put them in, and on the extracted routes some inputs had 54 ps
+# of hold to spare behind ten of them while missing setup by 8 ps (run top-08). Hold repair below puts back what
+# the extracted routes still ask for.
+proc spare_hold_buffers {} {
+    set buffers {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 30] {
+        if {[get_property [get_property $path endpoint] slack_min] < 15} {
+            continue
+        }
+        foreach point [get_property $path points] {
+            set cell [get_cells -of_objects [get_property $point pin]]
+            if {[string match hold* [get_name $cell]]} {
+                lappend buffers [get_full_name $cell]
+            }
+        }
+    }
+    return [lsort -unique $buffers]
+}
+
 # Setup repair may use SLVT for the few ends that need it, and aims 30 ps past the flow's extraction, which
 # sign-off's read 25 ps worse. Design repair stays out, as at global route: it would buffer some 20,000 nets
 # against crosstalk, which no limit asks for.
 if {[worst_slack -max] < 30 || [worst_slack -min] < 0} {
     route_changes {
+        set spare [spare_hold_buffers]
+        puts "eco: [llength $spare] hold buffers taken out"
+        if {[llength $spare] > 0} {
+            remove_buffers {*}$spare
+        }
         unset_dont_use *_ASAP7_75t_SL
         set_dont_use $barred_cells
         repair_timing -setup -setup_margin 30
         unset_dont_touch [repeater_nets]
-        repair_timing -hold -hold_margin 3
+        repair_timing -hold -hold_margin 3 -setup_margin 30
         set_dont_touch [repeater_nets]
     }
 } else {

@@ -36,10 +36,10 @@ if {[llength $gaps] > 0 || [llength $undelayed] > 0} {
     error "the constraints leave gaps ([join $gaps] [lrange $undelayed 0 4]), listed in $reports/place_gaps.txt"
 }
 
-# Broadcast repeaters, BUFx6f on at most 120 um of wire each, over 120 of the north strip's 150 rows. They stay
+# Broadcast repeaters, BUFx12f on at most 120 um of wire each, over 120 of the north strip's 150 rows. They stay
 # where they were put while the other cells are placed, or the placer would bunch them up and take them for inner
 # buffers. No repair resizes them, and only hold repair buffers their wires.
-set repeaters [build_broadcast_repeaters BUFx6f_ASAP7_75t_L 120.0 120]
+set repeaters [build_broadcast_repeaters BUFx12f_ASAP7_75t_L 120.0 120]
 global_connect
 puts "broadcast repeaters: [llength $repeaters]"
 set_dont_touch [get_cells $repeaters]
@@ -58,13 +58,25 @@ foreach name $repeaters {
 # scan chains by location
 stitch_scan_chains
 
-# Result repeaters, BUFx6f on at most 100 um of wire each, over the 40 rows of the south strip below the OR stages'
+# Timed placement buffers long nets and keeps the buffers. On the result chains one such buffer stood beside a tile
+# pin and drove 180 um as a BUFx2 (run top-07), so they come out first. Left untouched instead, the result nets drew
+# the collector's registers off the middle (run top-08).
+for {set round 0} {$round < 8} {incr round} {
+    set buffers [result_net_buffers]
+    if {[llength $buffers] == 0} {
+        break
+    }
+    remove_buffers {*}$buffers
+}
+
+# Result repeaters, BUFx12f on at most 100 um of wire each, over the 40 rows of the south strip below the OR stages'
 # fences. The OR gates then drive only their repeaters. They take the strongest size here and stay as they are,
 # in their fences under the tiles: repair would rebuild them as new cells that no fence holds.
-set repeaters [concat $repeaters [build_result_repeaters BUFx6f_ASAP7_75t_L 100.0 40]]
+set repeaters [concat $repeaters [build_result_repeaters BUFx12f_ASAP7_75t_L 100.0 40]]
 global_connect
 set_dont_touch [get_cells $repeaters]
 set_dont_touch [repeater_nets]
+set_dont_touch [result_nets]
 foreach cell [get_cells -hierarchical *.u_result_or/*] {
     if {[string match OR2x* [get_property $cell ref_name]]} {
         replace_cell $cell OR2x6_ASAP7_75t_L

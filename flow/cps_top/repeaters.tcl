@@ -150,6 +150,25 @@ proc build_result_repeaters {master span rows} {
     return $repeaters
 }
 
+# The nets from the tiles' result pins and from the OR stages, which the result repeaters split
+proc result_nets {} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == cps_tile" *] -filter "name =~ tr_*"]
+    set outputs [get_pins -of_objects [get_cells -hierarchical *.u_result_or/*] -filter "direction == output"]
+    return [get_nets -of_objects [concat $pins $outputs]]
+}
+
+# Buffers on those nets
+proc result_net_buffers {} {
+    set buffers {}
+    foreach pin [get_pins -of_objects [result_nets] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            lappend buffers [get_full_name $cell]
+        }
+    }
+    return [lsort -unique $buffers]
+}
+
 # The nets that the bus repeaters drive, which setup repair leaves alone and hold repair may delay.
 proc repeater_nets {} {
     return [get_nets -of_objects [get_pins -of_objects [get_cells {bc_*_repeater_* result_repeater_*}] \

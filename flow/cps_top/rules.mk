@@ -98,6 +98,26 @@ $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_DIR)/eco.slow.spef 
 	$(TOP_ROUTER_ENV) INPUT_DB=$(TOP_DIR)/route.odb $(ROUTER_RUN) flow/cps_top/eco.tcl 2>&1 \
 	| tee $(TOP_DIR)/logs/eco.log
 
+# Hand-off views of the final top, one corner a session with the tile's view of that corner: with both loaded, the
+# fast model would take the slow clock-to-output.
+.PHONY: views-top
+
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/cps_top,.lef .v .sdc .slow.lib .typical.lib .fast.lib .slow.spef \
+	.typical.spef .fast.spef)
+
+views-top: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/views.hash: $(TOP_DIR)/eco.def flow/cps_top/views.tcl constraints/cps_top.func.sdc \
+	$(addprefix $(TOP_TILE_VIEWS)/cps_tile,.slow.lib .typical.lib .fast.lib)
+$(TOP_VIEWS)/views.hash: STAGE_SETTINGS = $(TOP_STAGE_SETTINGS)
+
+$(TOP_VIEW_FILES) &: $(TOP_VIEWS)/views.hash
+	@mkdir -p $(TOP_VIEWS)/logs
+	for corner in slow typical fast; do \
+	    $(TOP_ROUTER_ENV) HANDOFF=$(TOP_VIEWS) CORNER=$$corner INPUT_DB=$(TOP_DIR)/eco.odb \
+	    $(ROUTER_RUN) flow/cps_top/views.tcl 2>&1 | tee $(TOP_VIEWS)/logs/views_$$corner.log; \
+	done
+
 # GDS: the final DEF with the kit's cells and the tile's own GDS. The memories have no layout and stay black boxes.
 $(TOP_DIR)/cps_top.gds: $(TOP_DIR)/eco.def flow/cps_top/stream.py $(TILE_DIR)/cps_tile.gds
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< GDS=$@ CELL_GDS="$(TOP_GDS_LIBS)" \
