@@ -9,3 +9,6 @@ top-02-repeaters,cps_top,place,0.8,0,0.9,,,122195,a194d61,designed broadcast and
 top-03-trunk,cps_top,cts,-87.0,-52544,1.0,,,122614,a194d61,balanced trunk: tiles 386 + 248 ps against registers 644 ps; memories on own leaves
 top-04-mirror,cps_top,route,,,,,1432,,a194d61,mirrored east tiles: 1432 M5 pins without access (DRT-0073); tiles now R0
 top-05-route,cps_top,eco,-2.9,-54,4.1,2,0,122948,a194d61,global overflow 2 (strips 0); ECO rebalance and 6.3% SLVT
+top-06-buses,cps_top,eco,18.3,0,3.7,7,0,123124,bf15ef2,rebuilt on the final RTL; buses at twice the planned delay; ECO closed setup with 38.9% SLVT
+top-07-layers,cps_top,route,,,,14,227423,,bf15ef2,BUFx12f repeaters and buses held to M4-M7; router's first pass 227423 violations (M6 shorts); stopped
+top-08-repeaters,cps_top,eco,2.4,0,5.7,8,0,124755,b42600b,BUFx12f repeaters kept at size; placer's buffers off the result nets; hold-aware ECO; 11.5% SLVT
