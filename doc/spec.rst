@@ -380,10 +380,11 @@ each bus bit reaches the same place on every tile.
 
 In the center the primitive-buffer SRAMs lie toward the north, near the quad and record pins, and the table SRAMs
 toward the APB path. Each SRAM's pin edge faces the feeder logic. The feeder's launch registers sit at the middle of
-the center, so the farthest tile's pins are about 500 um of wire away. Each broadcast bit is a chain of BUFx6f
+the center, so the farthest tile's pins are about 500 um of wire away. Each broadcast bit is a chain of BUFx12f
 repeaters, one over each tile's pins and one between the launch registers and the first tile, so that no stage
-drives more than 120 um (run top-02). The result chains have a repeater beside each tile's result pin and each OR
-stage's output.
+drives more than 120 um (run top-02). The result chains have a BUFx12f repeater beside each tile's result pin and
+each OR stage's output, and more at most 100 um apart. No repair resizes the repeaters: cut down to BUFx3, they took
+twice the planned 55 ps per 100 um (runs top-06 and top-08).
 
 The clock enters at the middle of the north edge. A trunk of BUFx24 repeaters runs west and east along the foot of
 the north strip to a balanced branch on each side, and delay buffers ahead of the earlier of the trunk and the top's
@@ -435,3 +436,19 @@ result and that every quad's latency is the same. The sustained workload prints 
 ``FIGURE latency_cycles``. Other runs cover each reset alone in mid-traffic, collisions of records and quads on one
 index, APB table read-back and rewrites under traffic with a bank switch, sparse traffic in which every tile goes
 idle, APB errors and the arithmetic's special cases.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ea2ca32. The first full pass at both levels (runs tile-05 and top-06 to top-08) reached GDS
+and sign-off with no further change to it: the top's last timing misses were closed in the layout. A later RTL change
+needs a reason from a report, a review or a failing test.
+
+At the freeze the outline that 60% utilization in the tile and 52% at the top give is:
+
+========= =========================== =========================== ================
+level     die                         core                        die area
+========= =========================== =========================== ================
+cps_tile  86.40 x 150.12 um           84.24 x 145.80 um           12,970.4 um2
+cps_top   1,080.00 x 216.54 um        1,075.68 x 212.22 um        233,863.2 um2
+========= =========================== =========================== ================
