@@ -44,9 +44,14 @@ own-checks: eco-tile eco-top
 
 # The top timed flat with every tile as its routed netlist and parasitics: setup at the slow corner, hold at the fast
 # one, one session each. Both corners run, and the target fails if either does.
+# OpenSTA times it, because the router holds some full adders' carry arcs 10 to 15 ps above its own delay calculation
+# once the tiles' parasitics are read into the top (Tools, section Router).
 FLAT_DIR = $(BUILD_DIR)/flat
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(TOP_DIR)/eco.v SDC=constraints/cps_top.func.sdc \
-	TILE_NETLIST=$(TILE_VIEWS_DIR)/cps_tile.v MEMORY_LIBS="$(MEMORY_LIBS)" MEMORY_LEFS="$(MEMORY_LEFS)"
+	TILE_NETLIST=$(TILE_VIEWS_DIR)/cps_tile.v MEMORY_LIBS="$(MEMORY_LIBS)"
+STA = sta
+FLAT_THREADS = 4
+STA_RUN = $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
 .PHONY: flat-timing
 
@@ -57,7 +62,7 @@ flat-timing: $(TOP_DIR)/eco.v $(TOP_DIR)/eco.slow.spef $(TOP_DIR)/eco.fast.spef 
 	for corner in slow fast; do \
 	    $(FLAT_ENV) CORNER=$$corner SPEF=$(TOP_DIR)/eco.$$corner.spef \
 	    TILE_SPEF=$(TILE_VIEWS_DIR)/cps_tile.$$corner.spef REPORT=$(FLAT_DIR)/flat_$$corner.txt \
-	    $(ROUTER_RUN) signoff/scripts/flat_timing.tcl > $(OWN_DIR)/flat_$$corner.log 2>&1 || failed=1; \
+	    $(STA_RUN) signoff/scripts/flat_timing.tcl > $(OWN_DIR)/flat_$$corner.log 2>&1 || failed=1; \
 	    tail -n 1 $(OWN_DIR)/flat_$$corner.log; \
 	done; \
 	[ $$failed -eq 0 ]

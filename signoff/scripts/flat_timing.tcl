@@ -20,7 +20,6 @@ proc unmeasured {reason} {
 set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "cps_top"}]
 set tile [expr {[info exists ::env(TILE)] ? $::env(TILE) : "cps_tile"}]
 set memory_libs [expr {[info exists ::env(MEMORY_LIBS)] ? $::env(MEMORY_LIBS) : ""}]
-set memory_lefs [expr {[info exists ::env(MEMORY_LEFS)] ? $::env(MEMORY_LEFS) : ""}]
 set far_tiles [expr {[info exists ::env(FAR_TILES)] ? $::env(FAR_TILES) : {g_tile[6].u_tile g_tile[7].u_tile}}]
 set feeder [expr {[info exists ::env(FEEDER)] ? $::env(FEEDER) : "u_feeder.*"}]
 set collector [expr {[info exists ::env(COLLECTOR)] ? $::env(COLLECTOR) : "u_collector.*"}]
@@ -30,7 +29,7 @@ foreach name {PLATFORM_DIR NETLIST SPEF SDC TILE_NETLIST TILE_SPEF REPORT} {
     }
     set [string tolower $name] $::env($name)
 }
-foreach file [list $netlist $spef $sdc $tile_netlist $tile_spef {*}$memory_libs {*}$memory_lefs] {
+foreach file [list $netlist $spef $sdc $tile_netlist $tile_spef {*}$memory_libs] {
     if {![file readable $file]} {
         unmeasured "missing $file"
     }
@@ -49,67 +48,12 @@ proc note {line} {
     close $out
 }
 
-# The router's read_spef -path finds no instance whose name holds brackets, such as g_tile[0].u_tile, so a copy of
-# the top's netlist and parasitics names each tile instance with its index after an underscore (g_tile_0.u_tile).
-set source [open $netlist]
-set text [read $source]
-close $source
-set instances [regexp -all -inline -line "^\\s*$tile\\s+(\\S+)\\s*\\(" $text]
-set verilog_names {}
-set spef_names {}
-set tile_paths {}
-set renamed {}
-set escapes {[ \\[ ] \\] . \\.}
-foreach {line instance} $instances {
-    set name [string trimleft $instance \\]
-    set path [regsub -all {\[([0-9]+)\]} $name {_\1}]
-    if {$path ne $name} {
-        lappend verilog_names "\\$name " "\\$path "
-        foreach end {: \n} {
-            lappend spef_names [string map $escapes $name]$end [string map $escapes $path]$end
-        }
-        dict set renamed $name $path
-    }
-    lappend tile_paths $path
-}
-if {[llength $tile_paths] == 0} {
-    unmeasured "no instance of $tile in $netlist"
-}
-set top_netlist $netlist
-set top_spef $spef
-if {[dict size $renamed] > 0} {
-    set top_netlist $work/flat_$corner.v
-    set copy [open $top_netlist w]
-    puts -nonewline $copy [string map $verilog_names $text]
-    close $copy
-    set source [open $spef]
-    set text [read $source]
-    close $source
-    set top_spef $work/flat_$corner.spef
-    set copy [open $top_spef w]
-    puts -nonewline $copy [string map $spef_names $text]
-    close $copy
-}
-unset text
-note "instances of $tile: [llength $tile_paths]"
-dict for {name path} $renamed {
-    note "  $name read as $path"
-}
-
-# libraries, design and parasitics
-proc read_parasitics {} {
-    read_spef $::top_spef
-    foreach path $::tile_paths {
-        read_spef -path $path $::tile_spef
-    }
-}
-
 # The pins inside a tile that one of its input ports drives.
 proc port_loads {path port} {
     set loads {}
     foreach pin [get_pins -of_objects [get_nets $path/$port] -filter "direction == input"] {
         set name [get_full_name $pin]
-        if {[string match $path/* $name] && $name ne "$path/$port"} {
+        if {[string first $path/ $name] == 0 && $name ne "$path/$port"} {
             lappend loads $pin
         }
     }
@@ -120,6 +64,7 @@ proc port_loads {path port} {
 }
 
 set reading {
+    # libraries and design
     set families {{AO 211120 .lib.gz} {INVBUF 220122 .lib.gz} {OA 211120 .lib.gz} {SEQ 220123 .lib}
                   {SIMPLE 211120 .lib.gz}}
     define_corners $corner
@@ -132,22 +77,26 @@ set reading {
     foreach library $memory_libs {
         read_liberty $library
     }
-    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach lef $memory_lefs {
-        read_lef $lef
-    }
     read_verilog $tile_netlist
-    read_verilog $top_netlist
-    link_design -hier $top
-    read_parasitics
+    read_verilog $netlist
+    link_design $top
 
-    # Port budgets count from the routed tree's mean arrival, so the constraints come after the parasitics, and the
-    # parasitics again after the constraints' loads. The mean is that of the top's own registers, as the top's
-    # sign-off sees it with every tile a macro: the tiles' clock is cut inside their ports while the constraints are
-    # read. Counted with the tiles' registers, the mean lies some 115 ps later, and every result port misses hold.
+    set tile_paths [lmap cell [get_cells -quiet -filter "ref_name == $tile" *] {get_full_name $cell}]
+    if {[llength $tile_paths] == 0} {
+        error "no instance of $tile in $netlist"
+    }
+    note "instances of $tile: [llength $tile_paths]"
+
+    # The parasitics are read once, before the constraints, which need the routed clock tree for the port reference.
+    # Reading a file again adds every net's wire capacitance a second time instead of replacing it.
+    read_spef $spef
+    foreach path $tile_paths {
+        read_spef -path $path $tile_spef
+    }
+
+    # The mean clock arrival is that of the top's own registers, as the top's sign-off sees it with every tile a
+    # macro, so the tiles' clock is cut inside their ports while the constraints are read. Counted with the tiles'
+    # registers, the mean lies some 115 ps later, and every result port misses hold.
     set tile_clocks {}
     foreach path $tile_paths {
         lappend tile_clocks {*}[port_loads $path clk]
@@ -166,13 +115,8 @@ set reading {
             set_case_analysis 0 [port_loads $path $port]
         }
     }
-    read_parasitics
 }
-set failed [catch $reading message]
-if {$top_netlist ne $netlist} {
-    file delete $top_netlist $top_spef
-}
-if {$failed} {
+if {[catch $reading message]} {
     unmeasured "cannot read the design: $message"
 }
 
@@ -216,8 +160,7 @@ set measuring {
 
     # paths between the farthest tiles and the center
     foreach instance $far_tiles {
-        set path [expr {[dict exists $renamed $instance] ? [dict get $renamed $instance] : $instance}]
-        set tile_cells [get_cells -quiet $path/*]
+        set tile_cells [get_cells -quiet $instance/*]
         set feeder_cells [get_cells -quiet $feeder]
         set collector_cells [get_cells -quiet $collector]
         foreach {from to label} [list $tile_cells $collector_cells "$instance to $collector" \

@@ -73,18 +73,22 @@ if ! grep -q '^chain 2 clk: 2 flops, not inverting, expected 3 flops, inverting$
   failures=$((failures + 1))
 fi
 
+# flat timing runs in the open timer, with the command line of the flat-timing target
+timer=$(make --no-print-directory -s -f signoff.mk --eval 'timer-command: ; @echo $(STA_RUN)' timer-command)
+read -r -a timer <<< "$timer"
+
 # flat timing: one block's register reaches the other's over a long wire at the top
 TOP=flat_case TILE=flat_case_block FAR_TILES='g_block[1].u_block' CORNER=slow NETLIST=$cases/flat_case_top.v \
   SPEF=$cases/flat_case_top.spef SDC=$cases/flat_case.sdc TILE_NETLIST=$cases/flat_case_block.v \
   TILE_SPEF=$cases/flat_case_block.spef REPORT=$build/flat_case.txt \
-  expect_failure flat_timing '^FAIL flat_timing slow setup -[0-9.]+ ps$' "${router[@]}" signoff/scripts/flat_timing.tcl
+  expect_failure flat_timing '^FAIL flat_timing slow setup -[0-9.]+ ps$' "${timer[@]}" signoff/scripts/flat_timing.tcl
 
 # flat timing: the same without the block's parasitics
 TOP=flat_case TILE=flat_case_block FAR_TILES='g_block[1].u_block' CORNER=slow NETLIST=$cases/flat_case_top.v \
   SPEF=$cases/flat_case_top.spef SDC=$cases/flat_case.sdc TILE_NETLIST=$cases/flat_case_block.v \
   TILE_SPEF=$build/missing.spef REPORT=$build/flat_missing.txt \
   expect_failure flat_timing_missing '^FAIL flat_timing slow setup unmeasured$' \
-  "${router[@]}" signoff/scripts/flat_timing.tcl
+  "${timer[@]}" signoff/scripts/flat_timing.tcl
 
 if [ "$failures" -gt 0 ]; then
   echo "test_checks: $failures cases did not fail as expected"
