@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and
-the plan alone. A second set of cases came later from a reading of the plan. Each row gives the failing case, its
-severity, the fix in the specification, and the test or run that covers it. A figure in the last column names the
+The plan was reviewed against the requirements before design work, and a second set of cases came later from a
+reading of the plan. Each row gives the failing case, its severity, the fix in the specification, and the test or
+run that covers it. A figure in the last column names the
 run that gave it. Where a run has not been made yet, the row says so.
 
 Plan review
@@ -40,12 +40,15 @@ Plan review
      - high
      - The feeder sends a wake-up one cycle before beat 0, registered in the tile on the ungated clock.
      - Bench run ``sparse`` passes. The tile's sign-off timing holds ``bc_wake`` and ``bc_sel`` to their 500 ps port
-       budget (setup +7.1 ps at SS, run tile-05). Flat timing across both levels has not been run.
+       budget (setup +7.1 ps at SS, run tile-05). Timed flat across both levels, the feeder's registers reach the
+       farthest tiles with +2.5 ps (g_tile[6]) and +8.9 ps (g_tile[7]) of setup at SS, and +65.3 and +61.4 ps of hold
+       at FF (run top-08, flat check).
    * - The south strip cannot carry four 449-bit tile buses a side to a central OR (about 66 um of strip against 22).
      - high
      - Each tile's result is ORed into its side's passing bus by OR gates in the strip under that tile.
-     - Top global route: both strips route with no overflow on any layer, the south strip's M6 at 59.6% (run
-       top-05). Flat timing from the farthest tile to the collector has not been run.
+     - Top global route: the south strip routes with no overflow on any layer, its M6 at 56.4% and M4 at 45.7% (run
+       top-08). Timed flat, the farthest tiles' results reach the collector with +23.8 ps (g_tile[6]) and +14.2 ps
+       (g_tile[7]) of setup at SS, and at least +245 ps of hold at FF (run top-08, flat check).
    * - The tile's north edge has too few pin slots for about 860 ``bc_*`` pins on M5 alone.
      - high
      - ``bc_*`` pins on M3 and M5, with the tile's M5 straps kept out of the pin band.
