@@ -24,7 +24,7 @@ Plan review
      - Registered readys. An accepted record enters a one-entry write buffer, ``quad_ready`` is low in the next cycle
        and the write takes the freed slot. A quad on the same index at the same edge takes the buffered record.
      - Bench run ``collide`` (same and adjacent cycles, one index), checked result by result with the latency check.
-       Port budgets in sign-off timing (not run yet).
+       The top's sign-off timing holds the 375 ps port budgets in both modes at every corner (run top-09).
    * - An APB table read has no SRAM slot. Under full traffic it would stall APB indefinitely or corrupt a quad's row.
      - high
      - A table read holds off quads for one cycle like a commit, and its data is held in a register for the crossing.
@@ -63,7 +63,8 @@ Plan review
    * - The primitive-buffer SRAM is typical-only too, so its read timing and hold rest on a typical view.
      - medium
      - Both SRAM types are derated 10% at both corners, and figures resting on them are marked as estimates.
-     - Sign-off timing's derate item (not run yet). Figures marked in the documents.
+     - The top's sign-off sdc check passes with the SRAMs derated 10% (run top-09), and its slack notes mark every
+       path through them as an estimate. Figures marked in the documents.
    * - ``SEARCH_WIDTH`` = 16 would reload a tile's capture registers while the tile still searches its quad.
      - low
      - The RTL supports 32 and 64 only and rejects any other value at elaboration.
@@ -93,9 +94,11 @@ Second review
      - high
      - Each synchronizer's output passes two plain flops on the same clock, and every synchronous reset and clock-gate
        enable comes from the second, so both edges are timed.
-     - Sign-off crossings (reset scheme) and timing of the reset paths (not run yet). Bench run ``reset_clk``.
+     - The top's sign-off crossings check passes (12 of 12 items) and its timing holds the reset paths, recovery and
+       removal included, in both modes (run top-09). Bench run ``reset_clk``.
    * - The top's IR-drop budget had no load for the eight tiles, which hold most of the cells.
      - medium
      - At the top, each hardened tile is counted with the power of its own sign-off run on the top's workload, which is
        sign-off's default for a hardened block. The top's straps and feed pitch are sized for the total.
-     - Top sign-off IR drop with the tiles' power (not run yet).
+     - The top's sign-off IR drop, with each tile counted at the 6.7 mW of its own run and each SRAM at 3 mW (an
+       estimate), is 0.50% on VDD and 0.53% on VSS against the top's share of 1.5% (run top-09).

@@ -398,8 +398,8 @@ The tile has M1 and M2 followpins and M5 and M6 straps at a 5.4 um pitch, with i
 M5 straps over the SRAMs' M4 pins, M7 straps over the tiles and SRAMs, and an M8 and M9 mesh, fed at points on the M9
 straps. Static IR drop is at most 2% per rail, shared as 0.5% in the tile and 1.5% at the top. The top's feed pitch
 comes from a static estimate with each tile's power taken from its routed database at the typical corner (225 mW a
-tile): 10.8 um gives 0.84% and 21.6 um gives 1.66%, so the top is fed every 10.8 um (run top-01). This is an
-estimate until the tile's own sign-off power replaces it.
+tile): 10.8 um gives 0.84% and 21.6 um gives 1.66%, so the top is fed every 10.8 um (run top-01). Sign-off, with each
+tile at the 6.7 mW of its own run, reads 0.50% on VDD and 0.53% on VSS at the top (run top-09).
 
 Clocks, resets and modes
 ------------------------
