@@ -1,0 +1,70 @@
+top-09: sign-off of the top
+===========================
+
+The layout of run top-08 (flow of commit b42600b, RTL ea2ca32) was judged by a whole run of the sign-off command,
+``signoff run signoff/cps_top.toml -D top=build/cps_top_c -j 4 --record``, with the build folder of that run given as
+the ``top`` variable. Its drc check samples 476 windows of 10 um, four at a time beside the other checks, so the same
+layout also had a run of drc alone, eight at a time (``--only drc -j 8 --out build/signoff/cps_top_drc``). The whole
+run had not ended at the stop: after some four hours it was in the routing check's second pass and in drc, with the
+project checks (levels, goals, faults, record) still to come, so it gave no verdict and recorded no figures. Two
+earlier tries of it ended early: one was killed for memory while CI ran beside it, one was restarted to record.
+
+Report lines of the whole run, in the order they ended::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 125 s
+    PASS  structure    7 of 7 items passed, 128 s
+    PASS  design       14 of 14 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 162 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  rtl          6 of 6 items passed, 388 s
+    PASS  bench        14 of 14 items passed, 410 s
+    PASS  gatesim      20 of 20 items passed, 621 s
+    PASS  crossings    12 of 12 items passed, 1169 s
+    PASS  mutants      2 of 2 items passed, 1404 s
+    PASS  grid         7 of 7 items passed, 1597 s
+    PASS  lvs          7 of 7 items passed, 2419 s
+    PASS  placement    4 of 4 items passed, 4006 s
+    PASS  electrical   13 of 13 items passed, 5672 s
+    PASS  parasitics   3 of 3 items passed, 5699 s
+    PASS  slack        42 of 42 items passed, 5700 s
+    PASS  corners      11 of 11 items passed, 5700 s
+    PASS  macros       15 of 15 items passed, 5943 s
+    PASS  exceptions   3 of 3 items passed, 7738 s
+    PASS  clocks       16 of 16 items passed, 7738 s
+    PASS  constrained  19 of 19 items passed, 7739 s
+    PASS  sdc          21 of 21 items passed, 7742 s
+    PASS  power        4 of 4 items passed, 8824 s
+    PASS  ir           2 of 2 items passed, 10922 s
+
+The run of drc alone (99 min)::
+
+    FAIL  drc          3 of 4 items passed, 5976 s
+            fail rule/M4.S.2: 144 of 'Min. horizontal spacing between M4 : 40nm' at (554.74, 172.91) in cps_top,
+            (554.71, 172.91) in cps_top, (554.71, 168.30) in cps_top and 141 more; stock blocks have none
+            note: the deck ran on 476 of the die's 2376 windows; --seed draws others
+            note: 901073 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Timing, worst slack by mode and corner (ps), from the slack check's reports:
+
+======  ===========  ===========  ===========  ===========
+mode    setup SS     hold SS      setup FF     hold FF
+======  ===========  ===========  ===========  ===========
+func    +5.6         +13.3        +227.8       +5.4
+shift   +5124.0      +13.3        +5981.8      +5.4
+======  ===========  ===========  ===========  ===========
+
+The worst setup path is the east broadcast into tile 7 (u_feeder.feed_bus_east[825] to g_tile[7].u_tile/bc_data[825]),
+and the worst hold path a scan link between two feeder registers. The flow's own extraction had read +2.4 ps and
++5.7 ps. The IR check read 0.50% on VDD and 0.53% on VSS against the top's 1.5%, with each tile at the 6.7 mW of its
+own run and each SRAM at 3 mW.
+
+The drc markers all lie at the M4 pin edge of the primitive-buffer SRAMs (x 554.7 and 580.1 um): each is a 24 nm gap
+between the router's wire end and its pin patch, inside the pin's LEF shape, which the SRAM's black box leaves
+empty in the GDS. The routing check's first pass found 272 markers over eight strips, most of them end-of-line keep-out
+on M5, M3 and M4, each on one net (140 on bus repeater nets), where the router's own check had found none. Neither is
+fixed: each needs a new route and another run of the checks, which the session could not hold. Both stand in
+signoff/pending.

@@ -9,55 +9,61 @@ hardened tiles (`cps_tile`) and a top level (`cps_top`) with eight SRAMs.
 
 ![routed cps_tile, 86.4 x 150.1 um, run tile-05 (picture made by flow/cps_tile/picture.tcl)](doc/cps_tile.png)
 
-The routed top (run top-05, picture made by flow/cps_top/picture.tcl) is in doc/cps_top.png.
+The routed top, 1,080.0 x 216.5 um (run top-08, picture made by flow/cps_top/picture.tcl), is in doc/cps_top.png.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in runs/, each naming the commit it was built from); the
-tile's sign-off run was made on commit e0be07e and the top's runs on a194d61. Sign-off is the
-installed `signoff` command; only its SIGNOFF PASS counts as signed off. **The design is not signed off yet.**
+The RTL is frozen at commit ea2ca32. The tile's figures come from its layout of run tile-05 (RTL e0be07e, which
+holds the same tile RTL), the top's from its layout of run top-08 (flow of commit b42600b) and that layout's sign-off
+run top-09. Records are in runs/. Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as
+signed off. **The design is not signed off.** The tile has SIGNOFF PASS. The top's whole
+run had passed 26 checks and was still in its routing and drc checks at the stop, and a run of drc alone on the same
+layout failed one rule at the SRAM pins (run top-09).
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| 833 ps at SS 0.63 V 100 C with 5% OCV, setup and hold | tile: setup +7.1 ps at SS, hold +6.9 ps at FF, both modes | tile-05, sign-off |
-| | top: setup -2.9 ps (TNS -0.05 ns), hold +4.1 ps, by the flow after its ECO | top-05, flow only |
-| setup uncertainty 25 ps, hold 8 ps; port budgets 375/333 ps, APB 2.0 ns | in the SDC of both modes; sign-off's sdc and constrained checks pass | tile-05; top early run in CI |
-| latency at most 37 cycles, constant | 34 cycles in every bench run | bench (tile-05) |
-| throughput at least 0.99 | 1.00 | bench run workload (tile-05) |
+| 833 ps at SS with 5% OCV, setup and hold, both modes | tile: setup +7.1 ps at SS, hold +6.9 ps at FF | tile-05, sign-off |
+| | top: setup +5.6 ps at SS, hold +5.4 ps at FF, both modes | top-09, sign-off |
+| | flat across both levels: setup +2.5 ps at SS, hold +5.7 ps at FF (tiles as routed netlists) | top-08, own check |
+| setup uncertainty 25 ps, hold 8 ps; port budgets 375/333 ps, APB 2.0 ns | in the SDC of both modes; sign-off's sdc and constrained checks pass | tile-05, top-09 |
+| latency at most 37 cycles, constant | 34 cycles in every bench run | bench (top-09) |
+| throughput at least 0.99 | 1.00 | bench run workload (top-09) |
 | tile utilization 60% | 60% at the floorplan; 64.0% after the tree, repair and hold buffers | tile-01, tile-05 |
-| top utilization 52% | 52.0% at the floorplan; 53.9% after the ECO | top-01, top-05 |
-| channels between tiles at most 12 um | 4.32 um | top-01 |
-| tile on M1 to M6, top on M1 to M7, M8 and M9 power only | tile: sign-off routing check passes at M6; top routed on M1 to M7 | tile-05, top-05 |
-| SLVT at most 35% of cells | tile 8.3%; top 6.3% | tile-05 (own check), top-05 |
-| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.16%; top 0.84% (estimate with 225 mW a tile) | tile-05; top-01 |
-| every arithmetic stage at least 70% of the period (routed tile) | lowest 85.0% (edge and adder stages, 24 stages) | own check on the tile-05 layout |
-| no pipeline register driving more than 24 sinks | 24 at most, none over | own check on the tile-05 layout |
-| cells: tile about 28,000, top about 18,000 of its own | tile 46,526 synthesized (planned size corrected to 47,000); top 18,163 | tile-05; top synthesis |
+| top utilization 52% | 52.0% at the floorplan; 54.3% placed, 54.6% after the ECO | top-08, own check |
+| channels between tiles at most 12 um | 4.32 um | top-08, own check |
+| tile on M1 to M6, top on M1 to M7, M8 and M9 power only | tile met; top routed on M1 to M7, its routing check unfinished (272 markers in its first pass) | tile-05, top-09 |
+| SLVT at most 35% of cells | tile 8.3%; top 11.5% | own check on tile-05 and top-08 |
+| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.16%; top 0.50% on VDD, 0.53% on VSS (SRAMs at 3 mW each, an estimate) | tile-05, top-09 |
+| every arithmetic stage at least 70% of the period (routed tile) | lowest 85.0% (edge and adder stages) | own check on tile-05 |
+| no pipeline register driving more than 24 sinks | 24 at most | own check on tile-05 |
+| scan: every chain shifts end to end | tile 4 chains, top 9 chains through the tiles, all pass | own check on tile-05 and top-08 |
+| cells: tile about 28,000, top about 18,000 of its own | tile 46,526 synthesized (planned size corrected to 47,000); top 18,031 | tile-05; top-08 |
+| outline at 60% and 52% | tile die 86.40 x 150.12 um (12,970 um2); top die 1,080.00 x 216.54 um (233,863 um2) | tile-05, top-08 |
 
 ## Status
 
 Closed:
 
-- The specification, interface, design review, reference model and the ten-run bench. Both levels pass
-  `signoff run --only lock,design,bench,mutants` (tile: 29 of 30 and 19 of 20 mutants caught; top: 27 of 30 and
-  19 of 20), and coverage passes at both levels (tile: 99.7% of lines, 99.5% of branches).
-- `cps_tile` is signed off: SIGNOFF PASS in a whole run on the layout built from RTL commit e0be07e (run tile-05,
-  `runs/signoff.csv`). Its own checks pass on that layout: fan-out, stage balance, SLVT share, floorplan and scan chains.
-- The top reaches GDS through floorplan, scan, placement, a balanced clock trunk, routing on M1 to M7 and an ECO
-  (top-01 to top-05).
+- The specification, interface, design review, reference model and the ten-run bench. Coverage (tile 99.7% of lines
+  and 99.5% of branches), mutants and the bench run in CI at both levels.
+- `cps_tile` is signed off: SIGNOFF PASS in a whole run on its layout (run tile-05). Its own checks pass on that layout:
+  fan-out, stage balance, SLVT share, floorplan and scan chains.
+- `cps_top` reaches GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) through floorplan,
+  scan, placement with BUFx12f bus repeaters, a balanced clock trunk, routing on M1 to M7 and a scripted ECO (runs
+  top-01 to top-08). Its whole sign-off run passed every check
+  that had ended (26, timing and IR included) on the layout of run top-08.
+- The RTL is frozen at ea2ca32 (see the specification's RTL freeze section).
 
-Open:
+Open (each stands in signoff/pending with its figure):
 
-- `cps_top` is not signed off. Its first whole sign-off run had not finished when these figures were taken, and its
-  flow ends 2.9 ps short of setup on the east broadcast into tile 7. Until that run's misses are listed in
-  signoff/pending, the top's sign-off state is unknown.
-- Flat timing across both levels, the scan-shift simulation through every chain, and the top's hand-off views
-  (LEF and Liberty of `cps_top`) have not been run or built yet. signoff/pending lists them.
-- The tile's utilization rises from 60% at the floorplan to 64.0% once the tree, repair and hold buffers are in.
-- Every figure that involves the SRAMs rests on their typical-only view derated by 10%, and is an estimate. The top's
-  IR figure is an estimate until the tiles' sign-off power replaces the assumed 225 mW a tile (the tile's own run
-  measured 6.7 mW on the workload at the typical corner).
-- The RTL is not frozen yet, so coverage is not part of CI.
+- `cps_top` is not signed off. Its whole run (top-09) gave no verdict: the routing check's first pass found 272
+  markers (end-of-line keep-out, spacing and minimum width, each on one net) where the router's own check found none,
+  and its second pass, drc and the project checks had not ended. A run of drc alone failed rule M4.S.2 with 144
+  markers, every one at the M4 pin edge of the primitive-buffer SRAMs, whose black boxes leave the pin shapes out of
+  the GDS. Both need a new route and another run.
+- The top's utilization is 54.3% once placed (54.6% after the ECO) against 52%, so its floorplan check fails; the
+  tile's is 64.0% after the tree, repair and hold buffers against 60%.
+- Every figure that involves the SRAMs rests on their typical-only view derated by 10%, and is an estimate.
 
 ## Layout of the repository
 
@@ -76,7 +82,7 @@ Open:
 
 ## Use
 
-The project needs the tools that tools/README.rst lists, the open tools of the chip machine (Verilator, OpenROAD,
+The project needs the tools that tools/README.rst lists, the open tools of the chip machine (Verilator, OpenROAD, OpenSTA,
 Yosys, KLayout) with the ASAP7 platform under `$FLOW_HOME`, Python 3.11 with pytest, and the `signoff` command.
 `build/` holds every result and is never committed.
 
@@ -86,12 +92,14 @@ Yosys, KLayout) with the ASAP7 platform under `$FLOW_HOME`, Python 3.11 with pyt
 | `make bench-verilator` | the ten bench runs in Verilator; `make bench` runs them in the simulator |
 | `make place-tile` | tile from RTL through synthesis, floorplan, scan, power grid and placement |
 | `make route-tile eco-tile views-tile gds-tile` | tile clock tree, routing, ECO, hand-off views and GDS |
-| `make place-top`, `make route-top` ... | the top on the tile's views |
+| `make place-top`, `make route-top`, `make eco-top` | the top on the tile's views |
+| `make gds-top views-top picture-top` | the top's GDS, hand-off views and picture |
+| `make own-checks` | the checks that sign-off does not make (fan-out, stages, SLVT, floorplan, four-state reset, scan shift, flat timing) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 `make ci` runs, in order: the model's self-checks, the regeneration of the cases (byte-identical), the FP32 unit bench,
-`signoff run --only lock,design,bench,mutants` at both levels, the tile's flow through placement (it stops on an
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement (it stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply), the floorplan
-and scan check, the equivalence of that netlist with the RTL, `signoff run --early` at both levels, and the tests of the
-own checks. Its last line counts the steps passed and failed.
+and scan check, the equivalence of that netlist with the RTL, `signoff run --early` at both levels, and the bad cases
+that each own check must fail. Its last line counts the steps passed and failed.
