@@ -17,8 +17,8 @@ The RTL is frozen at commit ea2ca32. The tile's figures come from its layout of 
 holds the same tile RTL), the top's from its layout of run top-08 (flow of commit b42600b) and that layout's sign-off
 run top-09. Records are in runs/. Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as
 signed off. **The design is not signed off.** The tile has SIGNOFF PASS. The top's whole
-run had passed 26 checks and was still in its routing and drc checks at the stop, and a run of drc alone on the same
-layout failed one rule at the SRAM pins (run top-09).
+run had passed 27 checks and was still in drc at the stop, and a run of drc alone on the same layout failed one rule
+at the SRAM pins (run top-09).
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -31,7 +31,7 @@ layout failed one rule at the SRAM pins (run top-09).
 | tile utilization 60% | 60% at the floorplan; 64.0% after the tree, repair and hold buffers | tile-01, tile-05 |
 | top utilization 52% | 52.0% at the floorplan; 54.3% placed, 54.6% after the ECO | top-08, own check |
 | channels between tiles at most 12 um | 4.32 um | top-08, own check |
-| tile on M1 to M6, top on M1 to M7, M8 and M9 power only | tile met; top routed on M1 to M7, its routing check unfinished (272 markers in its first pass) | tile-05, top-09 |
+| tile on M1 to M6, top on M1 to M7, M8 and M9 power only | met; sign-off's routing check passes at both levels | tile-05, top-09 |
 | SLVT at most 35% of cells | tile 8.3%; top 11.5% | own check on tile-05 and top-08 |
 | static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.16%; top 0.50% on VDD, 0.53% on VSS (SRAMs at 3 mW each, an estimate) | tile-05, top-09 |
 | every arithmetic stage at least 70% of the period (routed tile) | lowest 85.0% (edge and adder stages) | own check on tile-05 |
@@ -51,16 +51,15 @@ Closed:
 - `cps_top` reaches GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) through floorplan,
   scan, placement with BUFx12f bus repeaters, a balanced clock trunk, routing on M1 to M7 and a scripted ECO (runs
   top-01 to top-08). Its whole sign-off run passed every check
-  that had ended (26, timing and IR included) on the layout of run top-08.
+  that had ended (27, timing, routing, LVS and IR included) on the layout of run top-08.
 - The RTL is frozen at ea2ca32 (see the specification's RTL freeze section).
 
 Open (each stands in signoff/pending with its figure):
 
-- `cps_top` is not signed off. Its whole run (top-09) gave no verdict: the routing check's first pass found 272
-  markers (end-of-line keep-out, spacing and minimum width, each on one net) where the router's own check found none,
-  and its second pass, drc and the project checks had not ended. A run of drc alone failed rule M4.S.2 with 144
-  markers, every one at the M4 pin edge of the primitive-buffer SRAMs, whose black boxes leave the pin shapes out of
-  the GDS. Both need a new route and another run.
+- `cps_top` is not signed off. Its whole run (top-09) gave no verdict: drc and the project checks (levels, goals,
+  faults, record) had not ended at the stop. A run of drc alone failed rule M4.S.2 with 144 markers, every one at the
+  M4 pin edge of the primitive-buffer SRAMs, whose black boxes leave the pin shapes out of the GDS. It needs a new
+  route or stream and another run.
 - The top's utilization is 54.3% once placed (54.6% after the ECO) against 52%, so its floorplan check fails; the
   tile's is 64.0% after the tree, repair and hold buffers against 60%.
 - Every figure that involves the SRAMs rests on their typical-only view derated by 10%, and is an estimate.
