@@ -5,8 +5,19 @@ The layout of run top-08 (flow of commit b42600b, RTL ea2ca32) was judged by a w
 ``signoff run signoff/cps_top.toml -D top=build/cps_top_c -j 4 --record``, with the build folder of that run given as
 the ``top`` variable. Its drc check samples 476 windows of 10 um, four at a time beside the other checks, so the same
 layout also had a run of drc alone, eight at a time (``--only drc -j 8 --out build/signoff/cps_top_drc``). The whole
-run had not ended at the stop: after some four hours it was in drc (438 of 476 windows), with the project checks
-(levels, goals, faults, record) still to come, so it gave no verdict and recorded no figures. Two
+run ended after 4 h 8 min with SIGNOFF FAIL: 28 checks passed, drc and levels failed::
+
+    FAIL  drc          3 of 4 items passed, 14884 s
+            fail rule/M4.S.2: 144 of 'Min. horizontal spacing between M4 : 40nm' at (554.74, 172.91) ... and 141 more
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail cps_tile: build/signoff/cps_tile_full/report.json says PASS, but changed since: rtl/cps_top_pkg.sv,
+            rtl/cps_collector.sv
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL cps_top (not signed off): 28 passed; failed: drc, levels; not applicable: frozen, antenna, faults, record
+
+The levels miss needs a new whole run of the tile on the current RTL; the tile's own files are unchanged since its
+run. Both misses stand in signoff/pending. Two
 earlier tries of it ended early: one was killed for memory while CI ran beside it, one was restarted to record.
 
 Report lines of the whole run, in the order they ended::

@@ -17,8 +17,8 @@ The RTL is frozen at commit ea2ca32. The tile's figures come from its layout of 
 holds the same tile RTL), the top's from its layout of run top-08 (flow of commit b42600b) and that layout's sign-off
 run top-09. Records are in runs/. Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as
 signed off. **The design is not signed off.** The tile has SIGNOFF PASS. The top's whole
-run had passed 27 checks and was still in drc at the stop, and a run of drc alone on the same layout failed one rule
-at the SRAM pins (run top-09).
+run (top-09) ended SIGNOFF FAIL: 28 checks passed, and drc (one rule at the SRAM pins) and levels (the tile's run
+predates two top-level RTL files) failed; both stand in signoff/pending.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -51,15 +51,15 @@ Closed:
 - `cps_top` reaches GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) through floorplan,
   scan, placement with BUFx12f bus repeaters, a balanced clock trunk, routing on M1 to M7 and a scripted ECO (runs
   top-01 to top-08). Its whole sign-off run passed every check
-  that had ended (27, timing, routing, LVS and IR included) on the layout of run top-08.
+  that is not listed below (28, timing, routing, LVS and IR included) on the layout of run top-08.
 - The RTL is frozen at ea2ca32 (see the specification's RTL freeze section).
 
 Open (each stands in signoff/pending with its figure):
 
-- `cps_top` is not signed off. Its whole run (top-09) gave no verdict: drc and the project checks (levels, goals,
-  faults, record) had not ended at the stop. A run of drc alone failed rule M4.S.2 with 144 markers, every one at the
-  M4 pin edge of the primitive-buffer SRAMs, whose black boxes leave the pin shapes out of the GDS. It needs a new
-  route or stream and another run.
+- `cps_top` is not signed off (run top-09, SIGNOFF FAIL). drc fails rule M4.S.2 with 144 markers, every one at the
+  M4 pin edge of the primitive-buffer SRAMs, whose black boxes leave the pin shapes out of the GDS; it needs a new
+  route or stream and another run. levels fails because the tile's PASS run predates commit ea2ca32 (two top-level
+  RTL files); the tile needs a whole run on the current RTL.
 - The top's utilization is 54.3% once placed (54.6% after the ECO) against 52%, so its floorplan check fails; the
   tile's is 64.0% after the tree, repair and hold buffers against 60%.
 - Every figure that involves the SRAMs rests on their typical-only view derated by 10%, and is an estimate.
