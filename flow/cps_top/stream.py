@@ -1,5 +1,5 @@
 # GDS of cps_top: its DEF with the kit's cell layouts and the hardened tile's GDS; memories without a layout stay
-# black boxes of their LEF outline
+# black boxes of their LEF outline, with no metal, since their layout comes with the memories at integration
 import os
 import sys
 
@@ -38,6 +38,18 @@ replace = pya.LoadLayoutOptions()
 replace.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for library in cell_libraries:
     layout.read(library, replace)
+
+# The LEF reader draws each memory's pins and supply straps as metal. Those shapes are the abstract, not a layout:
+# the kit's memory LEF puts a signal pin 24 nm from the end of a supply strap on the same M4 track, which reads as a
+# spacing fault of the top. Each black box keeps its outline alone.
+outline = layout.layer(235, 0)
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.name in black_boxes:
+        for layer in layout.layer_indexes():
+            if layer != outline:
+                cell.shapes(layer).clear()
+        print(f"black box {cell.name}: outline only")
 
 used = set(top.called_cells())
 empty = [layout.cell(index).name for index in used
