@@ -28,6 +28,10 @@ driving cells, because a session with both corners gives the fast view the slow 
 above it. Every timing figure that involves the SRAMs rests on their typical-only view, derated by 10% at both corners,
 and is an estimate.
 
+The eight SRAMs (``fakeram_256x128`` and ``fakeram7_64x256``) have no layout in the kit. In the top's GDS each is an
+empty cell of its master's name that holds only its outline (layer 235), so the memories' own layouts must be merged
+by cell name at integration. Sign-off draws them as their LEF pins.
+
 Clocks and resets
 -----------------
 

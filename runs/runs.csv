@@ -13,3 +13,4 @@ top-06-buses,cps_top,eco,18.3,0,3.7,7,0,123124,bf15ef2,rebuilt on the final RTL;
 top-07-layers,cps_top,route,,,,14,227423,,bf15ef2,BUFx12f repeaters and buses held to M4-M7; router's first pass 227423 violations (M6 shorts); stopped
 top-08-repeaters,cps_top,eco,2.4,0,5.7,8,0,124755,b42600b,BUFx12f repeaters kept at size; placer's buffers off the result nets; hold-aware ECO; 11.5% SLVT
 top-09-signoff,cps_top,signoff,5.6,0,5.4,,144,124755,b42600b,SIGNOFF FAIL: 28 pass incl. slack routing lvs ir; drc M4.S.2 144 at the SRAM pins; levels: tile run predates ea2ca32
+tile-06-signoff,cps_tile,signoff,7.1,0,6.9,0,0,7803,dc3caeb,signoff PASS on the frozen RTL (ea2ca32); layout of tile-05
