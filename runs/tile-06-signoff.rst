@@ -8,7 +8,8 @@ top-09 failed on that. We ran the whole tile sign-off again on the frozen RTL, a
 
     signoff run signoff/cps_tile.toml -j 6 --record --out build/signoff/cps_tile
 
-It took 62 minutes beside the top's run top-10, and passed::
+It took 62 minutes beside a first start of the top's run top-10, which the replacement of the machine cut off,
+and passed::
 
     PASS  slack        30 of 30 items passed, 601 s
     PASS  rtl          6 of 6 items passed, 1207 s
