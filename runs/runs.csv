@@ -15,3 +15,4 @@ top-08-repeaters,cps_top,eco,2.4,0,5.7,8,0,124755,b42600b,BUFx12f repeaters kept
 top-09-signoff,cps_top,signoff,5.6,0,5.4,,144,124755,b42600b,SIGNOFF FAIL: 28 pass incl. slack routing lvs ir; drc M4.S.2 144 at the SRAM pins; levels: tile run predates ea2ca32
 tile-06-signoff,cps_tile,signoff,7.1,0,6.9,0,0,7803,dc3caeb,signoff PASS on the frozen RTL (ea2ca32); layout of tile-05
 tile-07-signoff,cps_tile,signoff,7.1,0,6.9,0,0,7803,20a2092,rebuilt by make on a new machine (picture byte-identical); signoff PASS with the figures of tile-05
+top-10-signoff,cps_top,signoff,5.6,0,5.4,,0,124755,dc3caeb,SIGNOFF FAIL only on stale pending rows: M4.S.2 144 to 0 with outline-only SRAMs; levels item passes (tile-07); drc and levels alone PASS
