@@ -73,8 +73,10 @@ $(TILE_DIR)/place.odb $(TILE_DIR)/place.def &: $(TILE_DIR)/place.hash
 	PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(TILE_DIR)/pdn.odb SDC=constraints/cps_tile.func.sdc BUILD=$(TILE_DIR) \
 	$(ROUTER_RUN) flow/cps_tile/place.tcl 2>&1 | tee $(TILE_DIR)/logs/place.log
 
-# placed tile against the floorplan and scan targets
-check-floorplan-tile: $(TILE_DIR)/place.def
+# the final tile against the floorplan and scan targets; CI, which places the tile but does not route it, checks
+# the placed tile
+TILE_CHECK_DEF ?= $(TILE_DIR)/eco.def
+check-floorplan-tile: $(TILE_CHECK_DEF)
 	python3 signoff/scripts/check_floorplan.py --def $< --platform $(PLATFORM_DIR) \
 	    --flow flow/cps_tile --limits signoff/cps_tile.limits.toml --chains 4
 

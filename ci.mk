@@ -55,7 +55,8 @@ ci-function-top:
 # tile through global placement, its floorplan and scan targets, and its equivalence with the RTL
 ci-place-tile: place-tile
 
-ci-check-floorplan-tile: check-floorplan-tile
+ci-check-floorplan-tile:
+	$(MAKE) --no-print-directory check-floorplan-tile TILE_CHECK_DEF=$(TILE_DIR)/place.def
 
 ci-equivalence-tile: equivalence-tile
 

@@ -29,18 +29,52 @@ signoff-top: gds-top views-top picture-top
 	signoff run signoff/cps_top.toml -j 4 --out $(SIGNOFF_DIR)/cps_top
 
 # targets that the sign-off command does not measure
+# Every check runs, each in a make of its own with its log in OWN_DIR, even when an earlier one fails; each prints
+# its verdict, and the target fails at the end if any did.
+OWN_CHECKS := fanout stages vt-tile vt-top floorplan-tile floorplan-top xcheck scan-tile scan-top flat-timing
+
+.PHONY: $(addprefix own-,$(OWN_CHECKS))
+
 own-checks: eco-tile eco-top
 	@mkdir -p $(OWN_DIR)
-	$(CHECK_ENV) INPUT=$(TILE_DIR)/eco.odb $(ROUTER_RUN) signoff/scripts/check_fanout.tcl | tee $(OWN_DIR)/fanout.log
-	$(CHECK_ENV) INPUT=$(TILE_DIR)/eco.odb SPEF=$(TILE_DIR)/eco.spef $(ROUTER_RUN) signoff/scripts/check_stages.tcl \
-	    | tee $(OWN_DIR)/stages.log
-	$(CHECK_ENV) INPUT=$(TILE_DIR)/eco.odb $(ROUTER_RUN) signoff/scripts/check_vt.tcl | tee $(OWN_DIR)/vt_tile.log
-	$(CHECK_ENV) INPUT=$(TOP_DIR)/eco.odb TOP=cps_top $(ROUTER_RUN) signoff/scripts/check_vt.tcl | tee $(OWN_DIR)/vt_top.log
-	$(MAKE) --no-print-directory check-floorplan-tile | tee $(OWN_DIR)/floorplan_tile.log
-	$(MAKE) --no-print-directory check-floorplan-top | tee $(OWN_DIR)/floorplan_top.log
-	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck | tee $(OWN_DIR)/xcheck.log
-	$(MAKE) --no-print-directory -f tools/scan.mk scan-tile scan-top
-	$(MAKE) --no-print-directory flat-timing
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-$$check > $(OWN_DIR)/$$check.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS  $$check"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL  $$check"; \
+	    fi; \
+	    grep -E '^(FAIL|PASS|ok|fail)' $(OWN_DIR)/$$check.log | grep -v '^ok' | tail -n 5 | sed 's/^/      /'; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+own-fanout:
+	$(CHECK_ENV) INPUT=$(TILE_DIR)/eco.odb $(ROUTER_RUN) signoff/scripts/check_fanout.tcl
+
+own-stages:
+	$(CHECK_ENV) INPUT=$(TILE_DIR)/eco.odb SPEF=$(TILE_DIR)/eco.spef $(ROUTER_RUN) signoff/scripts/check_stages.tcl
+
+own-vt-tile:
+	$(CHECK_ENV) INPUT=$(TILE_DIR)/eco.odb $(ROUTER_RUN) signoff/scripts/check_vt.tcl
+
+own-vt-top:
+	$(CHECK_ENV) INPUT=$(TOP_DIR)/eco.odb TOP=cps_top $(ROUTER_RUN) signoff/scripts/check_vt.tcl
+
+own-floorplan-tile: check-floorplan-tile
+
+own-floorplan-top: check-floorplan-top
+
+own-xcheck:
+	$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck
+
+own-scan-tile:
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-tile
+
+own-scan-top:
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-top
+
+own-flat-timing: flat-timing
 
 # The top timed flat with every tile as its routed netlist and parasitics: setup at the slow corner, hold at the fast
 # one, one session each. Both corners run, and the target fails if either does.

@@ -129,8 +129,8 @@ $(TOP_DIR)/cps_top.png: $(TOP_DIR)/eco.def flow/cps_top/picture.tcl $(TOP_TILE_V
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(TOP_TILE_VIEWS) MEMORY_LEFS="$(MEMORY_LEFS)" DEF=$< IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/cps_top/picture.tcl
 
-# placed top against the floorplan and scan targets
-check-floorplan-top: $(TOP_DIR)/place.def
+# the final top against the floorplan and scan targets
+check-floorplan-top: $(TOP_DIR)/eco.def
 	PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LEFS="$(MEMORY_LEFS)" TILE_LEF=$(TOP_TILE_VIEWS)/cps_tile.lef DEF=$< \
 	FLOW=flow/cps_top LIMITS=signoff/cps_top.limits.toml \
 	openroad -no_init -no_splash -exit signoff/scripts/check_floorplan_top.tcl
