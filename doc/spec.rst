@@ -363,15 +363,67 @@ follows the tile when it is rebuilt (run top-01).
 item                              size                      derived from
 ================================= ========================= ===============================================
 tile core                         84.24 um wide             1,560 sites, so the top comes out near 5:1
-tile height                       about 150 um              60% utilization of the scan netlist's cells
+tile height                       159.84 um (576 rows)      60% utilization of the routed tile's cells
 tile pin bands                    2.16 um north and south   outside the core, so no M5 strap reaches a pin
-north strip                       40.5 um                   two 847-bit buses on M4 and M6, and repeaters
-south strip                       21.6 um                   two 449-bit buses on M4 and M6, and the OR fences
+north strip                       44.82 um                  two 847-bit buses on M4 and M6 at 52% of the
+                                                            tracks, and repeaters
+south strip                       23.76 um                  two 449-bit buses on M4 and M6 at 52% of the
+                                                            tracks, and the OR fences
 channels between tiles            4.32 um                   at most 12 um; 10 steps of the 0.432 um grid
-center region                     about 359 um              what 52% utilization leaves at a 5:1 outline
-top die                           1,080.0 x 216.5 um        5.0 : 1
-top utilization                   52%                       cells, SRAMs and tiles over the core
+center region                     389.66 um                 what 52% utilization of the routed top leaves
+launch fence                      41.04 x 43.20 um          launch registers at a density of 0.35, at the
+                                                            top of the tile band under the north strip
+top die                           1,111.10 x 232.74 um      4.8 : 1
+top utilization                   52%                       cells, SRAMs and tiles over the core, in the
+                                                            routed top
 ================================= ========================= ===============================================
+
+Outline derivation
+~~~~~~~~~~~~~~~~~~
+
+Both outlines are sized for the cells that the routed designs hold, not for the scan netlist alone. The growth from
+the scan netlist to the routed layout was measured in the routed designs of runs tile-07 and top-10 (fill cells left
+out) and is written into each floorplan script, which sizes the core from the netlist it reads and that growth:
+
+======================== ======================= ======================================================
+cps_tile                 cells, um2              cause
+======================== ======================= ======================================================
+scan netlist             46,526, 7,365.0
+hold buffers             2,244, 177.3            578 of the 1,585 chains start at a broadcast input,
+                                                 whose hold budget is 0 ps
+port buffers             1,283, 96.4             one at each input and output
+clock tree               240, 68.4
+taps                     1,893, 55.2
+setup repair             754, 51.8
+resized logic            44.2
+routed                   53,199, 7,858.3         growth 6.70%: the core is sized for 1.067 times the
+                                                 scan netlist at 60%
+======================== ======================= ======================================================
+
+======================== ======================= ======================================================
+cps_top                  cells, um2              cause
+======================== ======================= ======================================================
+scan netlist             18,015, 3,102.9
+bus repeaters            14,486, 3,801.7         designed: broadcast and result chains
+hold buffers             8,420, 652.6
+setup repair             6,516, 647.7
+resized logic            390.7
+taps                     12,911, 376.5
+port buffers             1,319, 98.6
+clock tree               407, 69.5
+wire repair              116, 9.3
+routed                   62,772, 9,149.4         growth 6,046.5 um2, added to the cells, SRAMs and tiles
+                                                 at 52%
+======================== ======================= ======================================================
+
+The tile's hold buffers were not cut at their cause: the top's hold at the tiles' broadcast pins has only +41 ps at
+FF (run top-10), so a larger hold budget at the tile's inputs would move those buffers into the top's north strip.
+
+At the top the extra area went mostly into height. A wider top lengthens the broadcast to the end tiles and the
+result chains from them, which held the top's worst setup paths (+5.6 ps and +7.8 ps at SS in run top-10), while
+taller strips lengthen no bus and give the repeated buses, their hold buffers and repair more room. Each strip is a
+tenth taller than at the first outline, which takes the buses from 57% to 52% of the strips' M4 and M6 tracks; the
+rest of the area widens the center by 31 um, and the outline goes from 5.0 : 1 to 4.8 : 1.
 
 The plan put the east tiles mirrored (MY) so that their pin edges keep their sides. The kit's M3 and M5 tracks have
 offsets that no shift of a mirrored tile can match on both layers, and the router found no access to 1,432 mirrored M5
@@ -379,8 +431,11 @@ pins (run top-04). Every tile therefore stands R0. Its broadcast pins still face
 each bus bit reaches the same place on every tile.
 
 In the center the primitive-buffer SRAMs lie toward the north, near the quad and record pins, and the table SRAMs
-toward the APB path. Each SRAM's pin edge faces the feeder logic. The feeder's launch registers sit at the middle of
-the center, so the farthest tile's pins are about 500 um of wire away. Each broadcast bit is a chain of BUFx12f
+toward the APB path. Each SRAM's pin edge faces the feeder logic. The feeder's launch registers sit in a fence at
+the middle of the center, at the top of the tile band right under the north strip, where their buses go; the
+farthest tile's far end is 553 um along the strip from the middle. In a fence the band's height (run top-10) launch
+registers stood up to 150 um below the strip, and the worst broadcast path spent 220 ps in repair buffers on that
+way before its first repeater. Each broadcast bit is a chain of BUFx12f
 repeaters, one over each tile's pins and one between the launch registers and the first tile, so that no stage
 drives more than 120 um (run top-02). The result chains have a BUFx12f repeater beside each tile's result pin and
 each OR stage's output, and more at most 100 um apart. No repair resizes the repeaters: cut down to BUFx3, they took
@@ -390,6 +445,17 @@ The clock enters at the middle of the north edge. A trunk of BUFx24 repeaters ru
 the north strip to a balanced branch on each side, and delay buffers ahead of the earlier of the trunk and the top's
 register tree balance a tile's registers (one trunk delay and the tile's insertion delay of about 250 ps from its
 slow view) against the top's registers (run top-03). The SRAMs' clock pins hang on leaf buffers of the register tree.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's constraints count its port budgets from the mean clock arrival at its port registers. The broadcast
+inputs get 500 ps of the 833 ps period: from the launch registers at the middle of the top, the farthest tile's far
+end is 553 um along the north strip and some 100 um up from the fence, which at about 55 ps per 100 um of M6 with
+BUFx12f repeaters and 100 ps of clock to output comes to about 460 ps at SS. The result outputs get 550 ps: 553 um
+back along the south strip (about 305 ps) and three OR stages (about 130 ps) to the collector register's setup,
+about 435 ps. The top times the real paths through the tile's views, so these budgets only divide the period for
+the tile's own closure.
 
 Power grid
 ~~~~~~~~~~
@@ -444,11 +510,16 @@ The RTL is frozen at commit ea2ca32. The first full pass at both levels (runs ti
 and sign-off with no further change to it: the top's last timing misses were closed in the layout. A later RTL change
 needs a reason from a report, a review or a failing test.
 
-At the freeze the outline that 60% utilization in the tile and 52% at the top give is:
+The outline at the freeze is sized for the routed designs, with the growth from the scan netlist that the routed
+runs tile-07 and top-10 measured (section Floorplan, Outline derivation), so that the routed tile holds 60% and the
+routed top 52%. The specification's limits hold the die areas to at most 14,000 um2 and 262,000 um2.
 
 ========= =========================== =========================== ================
 level     die                         core                        die area
 ========= =========================== =========================== ================
-cps_tile  86.40 x 150.12 um           84.24 x 145.80 um           12,970.4 um2
-cps_top   1,080.00 x 216.54 um        1,075.68 x 212.22 um        233,863.2 um2
+cps_tile  86.40 x 159.84 um           84.24 x 155.52 um           13,810.2 um2
+cps_top   1,111.10 x 232.74 um        1,106.78 x 228.42 um        258,598 um2
 ========= =========================== =========================== ================
+
+The first outline (tile 86.40 x 150.12 um, top 1,080.00 x 216.54 um) was sized for the scan netlist alone, and the
+routed designs came out at 64.0% and 54.6%.

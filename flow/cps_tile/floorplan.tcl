@@ -29,13 +29,30 @@ foreach inst [$block getInsts] {
 }
 
 # Core: 84.24 um wide, so that eight tiles in a row give the top an outline of about 5:1, and as tall as 60%
-# utilization needs, in an even number of rows. With the side margins the die is 86.4 um, 200 steps of the top's
-# 0.432 um macro grid, so the pins of a mirrored tile fall on the top's tracks too.
+# utilization of the routed tile needs, in an even number of rows. With the side margins the die is 86.4 um, 200
+# steps of the top's 0.432 um macro grid, so the pins of a mirrored tile fall on the top's tracks too.
+#
+# The routed tile holds more than the scan netlist: the flow adds taps, the clock tree, port buffers, setup repair
+# and hold buffers, and resizes cells. Measured in the routed tile of run tile-07 (scan netlist 7,365.0 um2, routed
+# 7,858.3 um2, fill left out):
+#   hold buffers        2,244 cells   177.3 um2   in 1,585 chains, 578 of which start at an input port or its
+#                                                 buffer: the inputs' hold budget is 0 ps, and the top's hold at
+#                                                 the broadcast pins has only +41 ps at FF (run top-10), so a
+#                                                 larger budget would move these buffers into the top
+#   port buffers        1,283 cells    96.4 um2   one at each input and output
+#   clock tree            240 cells    68.4 um2
+#   taps                1,893 cells    55.2 um2
+#   setup repair          754 cells    51.8 um2
+#   resized logic                      44.2 um2
+#   growth              6.70% of the scan netlist's area
+# The core is sized for the scan netlist times that growth, so the routed tile sits at 60%.
 set utilization 0.60
+set growth 1.067
 set site_width 0.054
 set row_height 0.270
 set sites 1560
-set rows [expr {2 * int(ceil($cell_area / $utilization / ($sites * $site_width) / $row_height / 2))}]
+set routed_area [expr {$cell_area * $growth}]
+set rows [expr {2 * int(ceil($routed_area / $utilization / ($sites * $site_width) / $row_height / 2))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -49,7 +66,8 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $side_margin $pin_band [expr {$side_margin + $core_width}] [expr {$pin_band + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-puts "core [format %.3f $core_width] x [format %.3f $core_height] um, $rows rows, cells [format %.1f $cell_area] um2"
+puts "core [format %.3f $core_width] x [format %.3f $core_height] um, $rows rows, cells [format %.1f $cell_area] um2,\
+      routed [format %.1f $routed_area] um2 expected, die [format %.1f [expr {$die_width * $die_height}]] um2"
 
 # full scan, four chains stitched after global placement
 puts "scan flops: [swap_scan_flops scan_en]"

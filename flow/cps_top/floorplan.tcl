@@ -57,10 +57,13 @@ foreach inst [$block getInsts] {
 set row_height 0.270
 set step 0.432
 
-# strips: each side's 847-bit broadcast takes some 57% of the 1,476 M4 and M6 tracks of the north strip, and
-# each 449-bit result chain as much of the 787 tracks of the south strip
-set north_strip 40.50
-set south_strip 21.60
+# strips: each side's 847-bit broadcast takes some 52% of the 1,634 M4 and M6 tracks of the north strip, and
+# each 449-bit result chain as much of the 866 tracks of the south strip. Both strips are a tenth taller than the
+# 40.50 and 21.60 um of the outline at RTL freeze, where the buses took 57%: the routed top's repeaters, hold
+# buffers and repair (below) stand mostly in the strips, and taller strips lengthen no bus, where a wider top
+# lengthens the broadcast to the end tiles and the result chains from them.
+set north_strip 44.82
+set south_strip 23.76
 
 # channel between tiles, which holds no rows
 set channel 4.32
@@ -78,15 +81,33 @@ set pin_band 2.16
 set band [expr {max($tile_height, 2 * $table_height + 2 * $halo)}]
 set band [expr {$row_height * ceil($band / $row_height - 1e-6)}]
 
-# core: strips and tile band in height, and as wide as 52% utilization of cells, memories and tiles needs
+# core: strips and tile band in height, and as wide as 52% utilization of the routed top needs. The routed top
+# holds more than the scan netlist's cells. Measured in the routed top of run top-10 (scan netlist 3,102.9 um2 of
+# cells, routed 9,149.4 um2, fill left out):
+#   bus repeaters       14,486 cells  3,801.7 um2   designed: the broadcast and result repeaters
+#   hold buffers         8,420 cells    652.6 um2
+#   setup repair         6,516 cells    647.7 um2
+#   resized logic                       390.7 um2
+#   taps                12,911 cells    376.5 um2
+#   port buffers         1,319 cells     98.6 um2
+#   clock tree             407 cells     69.5 um2
+#   wire repair            116 cells      9.3 um2
+#   growth                            6,046.5 um2
+# The core is sized for the scan netlist's cells, that growth, and the memories and tiles.
 set utilization 0.52
+set growth 6046.5
 set core_height [expr {$south_strip + $band + $north_strip}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+set routed_area [expr {$cell_area + $growth + $macro_area}]
+set core_width [expr {$routed_area / $utilization / $core_height}]
 set core_width [expr {2 * $step * round($core_width / (2 * $step))}]
 set center [expr {$core_width - 2 * $side_tiles * $tile_width - 2 * ($side_tiles - 1) * $channel}]
 
-# The feeder's launch registers get a fence at the middle of the center, as wide as a density of 0.35 needs. At
-# half density global routing overflowed where the buses leave the fence.
+# The feeder's launch registers get a fence at the middle of the center, at the top of the tile band under the
+# north strip, where their buses go, and as wide as a density of 0.35 needs. At half density global routing
+# overflowed where the buses leave the fence. A fence the band's height (run top-10) put launch registers up to
+# 150 um below the strip, and the worst broadcast path spent 220 ps in repair buffers on that way before its first
+# repeater.
+set launch_height 43.20
 set launch_area 0.0
 foreach cell [get_cells u_feeder.feed_bus_*] {
     set master [$db findMaster [get_property $cell ref_name]]
@@ -96,7 +117,7 @@ foreach cell [get_cells u_feeder.feed_bus_*] {
     }
     set launch_area [expr {$launch_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set feeder_width [expr {$step * ceil($launch_area / 0.35 / $band / $step)}]
+set feeder_width [expr {$step * ceil($launch_area / 0.35 / $launch_height / $step)}]
 
 # Tables fill two columns west of the fence, records four columns east of it, each with its pin channel.
 set west_need [expr {$feeder_width / 2 + 2 * ($table_width + $table_channel) + $halo}]
@@ -114,7 +135,8 @@ source $platform/openRoad/make_tracks.tcl
 puts "die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x\
       [format %.3f $core_height] um, center [format %.3f $center] um, tile band [format %.2f $band] um"
 puts "cells [format %.1f $cell_area] um2, memories and tiles [format %.1f $macro_area] um2,\
-      utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]%"
+      routed [format %.1f $routed_area] um2 expected, utilization [format %.1f [expr {100 * $routed_area / $core_width / $core_height}]]%,\
+      launch fence [format %.2f $feeder_width] x [format %.2f $launch_height] um"
 
 set core_x0 $pin_band
 set core_y0 $pin_band
@@ -197,8 +219,9 @@ foreach first $memories {
 # tree's leaf buffers for these registers must, or their clock wires reach in from outside with slow edges.
 set region [odb::dbRegion_create $block feeder_launch]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [database_units [expr {$middle - $feeder_width / 2}]] [database_units $band_y0] \
-    [database_units [expr {$middle + $feeder_width / 2}]] [database_units $band_y1]
+odb::dbBox_create $region [database_units [expr {$middle - $feeder_width / 2}]] \
+    [database_units [expr {$band_y1 - $launch_height}]] [database_units [expr {$middle + $feeder_width / 2}]] \
+    [database_units $band_y1]
 foreach cell [get_cells u_feeder.feed_bus_*] {
     $region addInst [sta::sta_to_db_inst $cell]
 }

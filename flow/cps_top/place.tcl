@@ -36,7 +36,7 @@ if {[llength $gaps] > 0 || [llength $undelayed] > 0} {
     error "the constraints leave gaps ([join $gaps] [lrange $undelayed 0 4]), listed in $reports/place_gaps.txt"
 }
 
-# Broadcast repeaters, BUFx12f on at most 120 um of wire each, over 120 of the north strip's 150 rows. They stay
+# Broadcast repeaters, BUFx12f on at most 120 um of wire each, over 120 of the north strip's 166 rows. They stay
 # where they were put while the other cells are placed, or the placer would bunch them up and take them for inner
 # buffers. No repair resizes them, and only hold repair buffers their wires.
 set repeaters [build_broadcast_repeaters BUFx12f_ASAP7_75t_L 120.0 120]
@@ -69,9 +69,9 @@ for {set round 0} {$round < 8} {incr round} {
     remove_buffers {*}$buffers
 }
 
-# Result repeaters, BUFx12f on at most 100 um of wire each, over the 40 rows of the south strip below the OR stages'
-# fences. The OR gates then drive only their repeaters. They take the strongest size here and stay as they are,
-# in their fences under the tiles: repair would rebuild them as new cells that no fence holds.
+# Result repeaters, BUFx12f on at most 100 um of wire each, over 40 of the 44 rows of the south strip below the OR
+# stages' fences. The OR gates then drive only their repeaters. They take the strongest size here and stay as they
+# are, in their fences under the tiles: repair would rebuild them as new cells that no fence holds.
 set repeaters [concat $repeaters [build_result_repeaters BUFx12f_ASAP7_75t_L 100.0 40]]
 global_connect
 set_dont_touch [get_cells $repeaters]
