@@ -30,15 +30,50 @@ proc route_changes {script} {
     refresh_parasitics extracted
 }
 
+# Takes out the delay buffer next to the register head, if the head has one. Returns 1 if one was taken out.
+proc remove_register_balance_buffer {} {
+    set block [ord::get_db_block]
+    set head [$block findInst clk_register_head]
+    set input [$head findITerm A]
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_balance_* [[$driver getInst] getName]]} {
+        return 0
+    }
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    unset_dont_touch [get_cells [list clk_register_head [$buffer getName]]]
+    $input disconnect
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    set_dont_touch [get_cells clk_register_head]
+    return 1
+}
+
 # The trunk's wires read differently extracted than on the global routes, so the balance is taken again. New cells
 # on a routed design cannot be extracted before they are routed, so the buffers that the difference asks for go in
-# together.
+# together. The global routes read the trunk long (502.9 ps against 434.2 ps extracted in the first run on the
+# outline with taller strips), so the balance there put delay buffers ahead of the register head that the
+# extracted trunk does not need. Those come out first: matching them with as many on the trunk raised both
+# latencies by some 80 ps, and the 5% derates then cost about 9 ps on every path between a tile and the top's
+# registers (that run ended at -11.1 ps).
 set difference [trunk_difference $::env(VIEWS)/cps_tile.slow.lib extracted]
 set count [expr {abs($difference) < 16 ? 0 : int(round(abs($difference) / 31.0))}]
 if {$count > 0} {
     route_changes {
-        for {set added 0} {$added < $count} {incr added} {
-            add_balance_buffer $difference
+        set removed 0
+        while {$difference < 0 && $removed < $count && [remove_register_balance_buffer]} {
+            incr removed
+        }
+        puts "eco: $removed delay buffers taken out ahead of the register head"
+        # New buffers are named by the count of those left, so none are added after a removal.
+        if {$removed == 0} {
+            for {set added 0} {$added < $count} {incr added} {
+                add_balance_buffer $difference
+            }
         }
     }
     read_constraints
