@@ -26,7 +26,7 @@ signoff-tile: gds-tile views-tile picture-tile
 
 # top: on the tile's views, to GDS, then its whole run, which also wants the tile's run above
 signoff-top: gds-top views-top picture-top
-	signoff run signoff/cps_top.toml -j 4 --out $(SIGNOFF_DIR)/cps_top
+	signoff run signoff/cps_top.toml -j 8 --out $(SIGNOFF_DIR)/cps_top
 
 # targets that the sign-off command does not measure
 # Every check runs, each in a make of its own with its log in OWN_DIR, even when an earlier one fails; each prints
@@ -44,7 +44,7 @@ own-checks: eco-tile eco-top
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL  $$check"; \
 	    fi; \
-	    grep -E '^(FAIL|PASS|ok|fail)' $(OWN_DIR)/$$check.log | grep -v '^ok' | tail -n 5 | sed 's/^/      /'; \
+	    { grep -E '^(FAIL|PASS|fail)' $(OWN_DIR)/$$check.log || true; } | tail -n 5 | sed 's/^/      /'; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
