@@ -23,6 +23,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis, and test mode only opens the clock gate"
 
+# For 35 bits of the second plane's product registers the rtl check's pairing misses that the RTL's names and the
+# netlist's are the same registers: the RTL's flattened pln_s2_products[0] to [30] and [58] are the netlist's
+# pln_s2_products[1][0] to [1][30] and [0][26], which synthesis recodes as flip-flops with a synchronous reset, and
+# three bits of pln_s1_products go by the RTL's net g_product[*].held. The check paired them on the layouts of runs
+# tile-05 to tile-07, built from the same synthesized netlist.
+[[retimed]]
+registers = ["u_perspective.u_plane_second.pln_s1_products", "u_perspective.u_plane_second.pln_s2_products"]
+reason = "35 bits of the second plane's product registers, recoded by synthesis, go unpaired by their flattened array names"
+
 # The result format ends at bit 429, and the port keeps the interface's 448 bits.
 [[allow]]
 what = "constant_output"
