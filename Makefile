@@ -107,6 +107,9 @@ include flow/cps_tile/rules.mk
 # the top from its floorplan to GDS
 include flow/cps_top/rules.mk
 
+# hand-off of both levels
+include flow/handoff/rules.mk
+
 # bench runs in the simulator and in Verilator
 include tools/bench.mk
 

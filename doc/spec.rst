@@ -493,6 +493,29 @@ Crossings use a four-phase request and acknowledge handshake with held data. The
 ``clk``, the acknowledge into ``pclk``, and the data is held stable from before the request until after the
 acknowledge.
 
+Hand-off views
+--------------
+
+``make handoff`` writes each level's hand-off into build/handoff/: the GDS, the LEF, Liberty models at SS, TT and
+FF with their operating conditions named, the netlist with and without supply pins, the SPEF of each corner, the SDC
+of each mode as the timer writes it once it has read the constraints, and a manifest of every file with its size,
+SHA-256, commit and sign-off run.
+
+Port timing of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads each level's hand-off as chip integration would and times every ``clk`` port twice under
+the same constraints: through the routed netlist with its parasitics and through the Liberty model alone, at SS and
+at FF, with the 5% on-chip variation of the constraints on both sides. A model's setup or hold slack at a port may
+read at most 2 ps better than the netlist's and at most 15 ps worse:
+
+- Better is the dangerous side, since it hides a miss in the level above. The model is written from the same netlist
+  and parasitics, and the check times both at an input edge of 20 ps, a point of the model's tables, so only the
+  model's rounding and its merging of a port's paths into one arc separate the two. 2 ps is below the smallest
+  slack that the top's closure leaves at the tile's ports.
+- Worse costs the level above margin but hides nothing. A port whose paths differ in their slew sensitivity gets
+  one arc for all of them; 15 ps (1.8% of the period) keeps the model fit to close the top on.
+
 Verification
 ------------
 
