@@ -16,3 +16,4 @@ top-09-signoff,cps_top,signoff,5.6,0,5.4,,144,124755,b42600b,SIGNOFF FAIL: 28 pa
 tile-06-signoff,cps_tile,signoff,7.1,0,6.9,0,0,7803,dc3caeb,signoff PASS on the frozen RTL (ea2ca32); layout of tile-05
 tile-07-signoff,cps_tile,signoff,7.1,0,6.9,0,0,7803,20a2092,rebuilt by make on a new machine (picture byte-identical); signoff PASS with the figures of tile-05
 top-10-signoff,cps_top,signoff,5.6,0,5.4,,0,124755,dc3caeb,SIGNOFF FAIL only on stale pending rows: M4.S.2 144 to 0 with outline-only SRAMs; levels item passes (tile-07); drc and levels alone PASS
+tile-08-signoff,cps_tile,signoff,2.9,0,9.0,0,0,7787,26cf6f0,outline sized for the routed cells (576 rows; die 13810 um2); utilization 59.9%; rtl needs [[retimed]] for 35 unpaired bits (1509dad); SIGNOFF PASS

@@ -1,18 +1,18 @@
 name,figure,value
 cps_tile,bench_latency_cycles,34
 cps_tile,bench_quad_throughput,1
-cps_tile,cell_area_um2,7803.13
-cps_tile,core_area_um2,12282.2
-cps_tile,die_area_um2,12970.4
+cps_tile,cell_area_um2,7787.21
+cps_tile,core_area_um2,13101
+cps_tile,die_area_um2,13810.2
 cps_tile,excepted_endpoints,0
 cps_tile,exceptions,4
-cps_tile,hold_slack_ns,0.006925
+cps_tile,hold_slack_ns,0.00895
 cps_tile,period_ns,0.833
-cps_tile,power_mw,6.72217
-cps_tile,setup_slack_ns,0.007076
+cps_tile,power_mw,6.64704
+cps_tile,setup_slack_ns,0.002915
 cps_tile,synth_cells,46526
 cps_tile,timed_endpoints,33958
-cps_tile,wire_length_um,214404
+cps_tile,wire_length_um,212212
 cps_top,bench_latency_cycles,34
 cps_top,bench_quad_throughput,1
 cps_top,cell_area_um2,8772.95
