@@ -51,7 +51,7 @@ $(HANDOFF_DIR)/cps_top/manifest.tsv: $(TOP_DIR)/cps_top.gds $(TOP_DIR)/eco.odb $
 HANDOFF_CHECK_DIR = $(BUILD_DIR)/handoff/check
 HANDOFF_OPTIMISM = 2
 HANDOFF_PESSIMISM = 15
-HANDOFF_READ = openroad -no_init -no_splash -threads 4 -exit signoff/scripts/handoff_read.tcl
+HANDOFF_READ = $(ROUTER_RUN) signoff/scripts/handoff_read.tcl
 HANDOFF_SHOW = tr_ quad_ready prim_ready res_
 
 .PHONY: handoff-check handoff-check-tile handoff-check-top handoff-check-damaged
@@ -76,10 +76,11 @@ define handoff_read_level
 	python3 signoff/scripts/handoff_wrapper.py $(2)/$(1).v $(1) $(5)/wrapper.v
 	@status=0; \
 	read_env="PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) HANDOFF=$(2)"; \
-	for kind in views sdc; do \
-	    env $$read_env BLOCK_LEFS="$(3)" BLOCK_LIBS="$(4)" KIND=$$kind $(HANDOFF_READ) > $(5)/$$kind.log 2>&1 \
+	for session in views:- sdc:func sdc:shift; do \
+	    kind=$${session%%:*}; mode=$${session##*:}; log=$(5)/$$kind$${mode#-}.log; \
+	    env $$read_env BLOCK_LEFS="$(3)" BLOCK_LIBS="$(4)" KIND=$$kind MODE=$$mode $(HANDOFF_READ) > $$log 2>&1 \
 	        || status=1; \
-	    grep -E '^(ok|FAIL|handoff_read)' $(5)/$$kind.log || status=1; \
+	    grep -E '^(ok|FAIL|handoff_read)' $$log || status=1; \
 	done; \
 	for corner in slow fast; do \
 	    libs="$(subst .slow.lib,.$$corner.lib,$(4))"; \
@@ -103,32 +104,36 @@ handoff-check-top: $(HANDOFF_DIR)/cps_top/manifest.tsv
 	$(call handoff_read_level,cps_top,$(HANDOFF_DIR)/cps_top,$(MEMORY_LEFS) $(TOP_TILE_VIEWS)/cps_tile.lef,\
 	    $(MEMORY_LIBS) $(TOP_TILE_VIEWS)/cps_tile.slow.lib,$(HANDOFF_CHECK_DIR)/cps_top)
 
-# The read-back on a damaged copy of the tile's hand-off must fail: one pin taken out of the LEF, one port of the
-# functional SDC renamed, and the slow model's setup arcs of bc_sel made 30 ps easier. The target passes only if
-# each damage is caught.
+# The read-back on damaged copies of the tile's hand-off must fail: one pin taken out of the LEF, one port of the
+# functional SDC renamed, and the slow model's setup arcs of bc_sel made 30 ps easier, each in a copy of its own.
+# The target passes only if each damage is caught.
 DAMAGED_DIR = $(HANDOFF_CHECK_DIR)/damaged
 handoff-check-damaged: handoff-check-tile
 	rm -rf $(DAMAGED_DIR)
-	mkdir -p $(DAMAGED_DIR)/views
-	cp $(HANDOFF_DIR)/cps_tile/cps_tile.* $(DAMAGED_DIR)/views/
-	python3 signoff/scripts/damage_handoff.py $(DAMAGED_DIR)/views cps_tile
+	for damage in lef sdc model; do \
+	    mkdir -p $(DAMAGED_DIR)/$$damage; \
+	    cp $(HANDOFF_DIR)/cps_tile/cps_tile.* $(DAMAGED_DIR)/$$damage/; \
+	    python3 signoff/scripts/damage_handoff.py $(DAMAGED_DIR)/$$damage cps_tile $$damage; \
+	done
 	@caught=0; \
-	read_env="PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=cps_tile HANDOFF=$(DAMAGED_DIR)/views"; \
-	for kind in views sdc; do \
-	    if env $$read_env KIND=$$kind $(HANDOFF_READ) > $(DAMAGED_DIR)/$$kind.log 2>&1; then \
-	        echo "MISSED damage in $$kind"; \
+	read_env="PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=cps_tile"; \
+	for session in lef:views sdc:sdc; do \
+	    damage=$${session%%:*}; kind=$${session##*:}; \
+	    if env $$read_env HANDOFF=$(DAMAGED_DIR)/$$damage KIND=$$kind MODE=func $(HANDOFF_READ) \
+	        > $(DAMAGED_DIR)/$$damage.log 2>&1; then \
+	        echo "MISSED the damaged $$damage"; \
 	    else \
-	        caught=$$((caught + 1)); grep -E '^FAIL' $(DAMAGED_DIR)/$$kind.log | head -n 3; \
+	        caught=$$((caught + 1)); grep -E '^FAIL' $(DAMAGED_DIR)/$$damage.log | head -n 3; \
 	    fi; \
 	done; \
-	env $$read_env KIND=model CORNER=slow WRAPPER=$(HANDOFF_CHECK_DIR)/cps_tile/wrapper.v \
+	env $$read_env HANDOFF=$(DAMAGED_DIR)/model KIND=model CORNER=slow WRAPPER=$(HANDOFF_CHECK_DIR)/cps_tile/wrapper.v \
 	    PORTS=$(DAMAGED_DIR)/model.slow.tsv $(HANDOFF_READ) > $(DAMAGED_DIR)/model.slow.log 2>&1; \
 	if python3 signoff/scripts/compare_ports.py $(HANDOFF_CHECK_DIR)/cps_tile/netlist.slow.tsv \
 	    $(DAMAGED_DIR)/model.slow.tsv --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) \
-	    --label "damaged cps_tile slow" > $(DAMAGED_DIR)/compare.log 2>&1; then \
-	    echo "MISSED damage in the model"; \
+	    --label "damaged cps_tile slow" > $(DAMAGED_DIR)/model.log 2>&1; then \
+	    echo "MISSED the damaged model"; \
 	else \
-	    caught=$$((caught + 1)); grep -E '^FAIL' $(DAMAGED_DIR)/compare.log | head -n 3; \
+	    caught=$$((caught + 1)); grep -E '^FAIL' $(DAMAGED_DIR)/model.log | head -n 3; \
 	fi; \
 	echo "damaged hand-off: $$caught of 3 damages caught"; \
 	[ $$caught -eq 3 ]

@@ -1,6 +1,6 @@
 # Reads one level's hand-off as chip integration would, in one of four sessions (KIND):
 #   views    the level's LEF and Liberty with the kit's: every pin in both, and every pin on the level's layers
-#   sdc      the level's netlist with each mode's hand-off SDC: no constraint that matches nothing
+#   sdc      the level's netlist with one mode's hand-off SDC (MODE): no constraint that matches nothing
 #   netlist  port timing of the routed netlist with its parasitics at one corner, as a table (PORTS)
 #   model    the same port timing through the level's Liberty model alone, as a table (PORTS)
 # compare_ports.py holds the two tables to each other. Every line that this script prints for a check starts with
@@ -145,10 +145,11 @@ proc read_netlist {process corner} {
     }
 }
 
+# One mode a session, since a second SDC would define the clocks anew.
 if {$kind eq "sdc"} {
     read_netlist SS slow
     set ::clock_tree_built 1
-    foreach mode {func shift} {
+    foreach mode [need MODE] {
         set file $handoff/$level.$mode.sdc
         check [file exists $file] "hand-off SDC $level.$mode.sdc"
         if {![file exists $file]} {
@@ -160,7 +161,7 @@ if {$kind eq "sdc"} {
         set failed [catch {read_sdc $file} message]
         set messages [utl::teeStringEnd]
         check [expr {!$failed}] "$level.$mode.sdc reads[expr {$failed ? ": $message" : ""}]"
-        set unmatched [regexp -all -inline -line {^\[WARNING STA-(?:[0-9]+\] .* not found\.|047[1-3]\] .*)$} $messages]
+        set unmatched [regexp -all -inline -line {^\[WARNING STA-(?:[0-9]+\] .* not found\..*|047[1-3]\] .*)$} $messages]
         set warnings [regexp -all -line {^\[WARNING } $messages]
         check [expr {[llength $unmatched] == 0}] \
             "$level.$mode.sdc: [llength $unmatched] constraints that match nothing [lrange $unmatched 0 2]"
@@ -171,9 +172,9 @@ if {$kind eq "sdc"} {
 
 # Port timing under one set of constraints that both the netlist and the model take: each clk port timed against
 # an ideal clk edge at the port, inputs with 0 ps input delay and a 20 ps edge, outputs with 0 ps output delay and
-# 5 fF. The model's tables hold a point at 20 ps, so its arcs need no interpolation in the input edge. Only ports
-# timed against clk are compared: the top's APB ports are timed against pclk, which the model holds too, but the
-# hand-off's budgets for them are the crossing's.
+# 5 fF. The model's tables hold a point at 20 ps, so its arcs need no interpolation in the input edge. Only the
+# functional ports timed against clk are compared: the top's APB ports are timed against pclk, and their budgets are
+# the crossing's; rst_n is asynchronous and meets a reset synchronizer; the scan ports carry nothing in this mode.
 if {$kind in {netlist model}} {
     set corner [need CORNER]
     set process [dict get {slow SS typical TT fast FF} $corner]
@@ -212,7 +213,8 @@ if {$kind in {netlist model}} {
     set clocked {}
     foreach port [get_ports *] {
         set name [get_name $port]
-        if {$name in {clk pclk scan_en test_mode} || [string match apb_* $name] || $name eq "presetn"} {
+        if {$name in {clk pclk rst_n presetn scan_en test_mode} || [string match apb_* $name]
+            || [string match scan_* $name]} {
             continue
         }
         lappend clocked $port

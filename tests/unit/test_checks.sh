@@ -90,6 +90,15 @@ TOP=flat_case TILE=flat_case_block FAR_TILES='g_block[1].u_block' CORNER=slow NE
   expect_failure flat_timing_missing '^FAIL flat_timing slow setup unmeasured$' \
   "${timer[@]}" signoff/scripts/flat_timing.tcl
 
+# model against netlist: the model reads bc_sel's setup 3 ps better than the netlist, past the 2 ps allowed
+expect_failure compare_ports '^compare_ports case: 1 failed$' \
+  python3 signoff/scripts/compare_ports.py $cases/ports_netlist.tsv $cases/ports_model.tsv --optimism 2 \
+  --pessimism 15 --label case
+if ! grep -q '^FAIL  case: 1 model slacks .*bc_sel setup' "$build/compare_ports.log"; then
+  echo "not ok  compare_ports: bc_sel's setup was not the one reported"
+  failures=$((failures + 1))
+fi
+
 if [ "$failures" -gt 0 ]; then
   echo "test_checks: $failures cases did not fail as expected"
   exit 1
