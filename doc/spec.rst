@@ -511,10 +511,15 @@ read at most 2 ps better than the netlist's and at most 15 ps worse:
 
 - Better is the dangerous side, since it hides a miss in the level above. The model is written from the same netlist
   and parasitics, and the check times both at an input edge of 20 ps, a point of the model's tables, so only the
-  model's rounding and its merging of a port's paths into one arc separate the two. 2 ps is below the smallest
-  slack that the top's closure leaves at the tile's ports.
+  model's rounding and its one arc for all of a port's paths, taken at the port's edge where the netlist sees the
+  edge degrade along the port's net, separate the two. That is worth a few ps at most, and 2 ps is the share of the
+  top's 8 ps hold uncertainty that a model may take. The flat timing own check times the tiles as netlists and does
+  not rest on the model at all.
 - Worse costs the level above margin but hides nothing. A port whose paths differ in their slew sensitivity gets
   one arc for all of them; 15 ps (1.8% of the period) keeps the model fit to close the top on.
+
+Run handoff-01 measured the models at most 1.8 ps (tile) and 2.0 ps (top) better than their netlists, at a few
+broadcast and record inputs, and at most 1.8 ps worse.
 
 Verification
 ------------
