@@ -81,6 +81,56 @@ if {$count > 0} {
     trunk_difference $::env(VIEWS)/cps_tile.slow.lib extracted
 }
 
+# Input ports that reach logic with no buffer between. Setup repair at the tree took out rst_n's only buffer, and
+# sign-off's electrical check failed on it (run top-11).
+proc unbuffered_inputs {} {
+    set ports {}
+    foreach port [all_inputs] {
+        if {[get_name $port] in {clk pclk}} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[get_property $pin direction] eq "input" && ![string match BUF* $master]
+                && ![string match HB* $master]} {
+                lappend ports $port
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+# The capture registers of the result chains. In run top-11 sign-off read the chains from the west tiles into them
+# 10 ps worse than the flow's extraction, and two ended at -6.0 and -4.4 ps, while the collector's registers drive
+# the result ports with 145 ps in hand. A delay buffer ahead of their clock pins on each leaf moves their capture
+# later.
+proc delay_collector_clock {} {
+    set leaves {}
+    foreach pin [get_pins -quiet {u_collector.res_used*/CLK u_collector.res_valid*/CLK}] {
+        dict lappend leaves [get_name [get_nets -of_objects $pin]] $pin
+    }
+    set index 0
+    dict for {net pins} $leaves {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -buffer_name collector_clock_delay_$index \
+            -net_name collector_clock_delay_$index
+        incr index
+    }
+    return $index
+}
+
+set unbuffered [unbuffered_inputs]
+route_changes {
+    foreach port $unbuffered {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+            -buffer_name [get_name $port]_port_buffer -net_name [get_name $port]_port_buffered
+    }
+    puts "eco: [llength $unbuffered] input ports buffered again ([lmap port $unbuffered {get_name $port}])"
+    puts "eco: [delay_collector_clock] delay buffers ahead of the collector's capture registers"
+}
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Hold buffers on the worst path of each end within 30 ps of missing setup, where that end has 15 ps of hold in hand
 # at the fast corner. The earlier stages' estimates put them in, and on the extracted routes some inputs had 54 ps
 # of hold to spare behind ten of them while missing setup by 8 ps (run top-08). Hold repair below puts back what
