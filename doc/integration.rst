@@ -6,6 +6,10 @@ mildenhall-cps is handed to chip integration as one hardened block, ``cps_top``,
 their behaviour are in the interface document, and the state of sign-off is in the README. Figures name the run
 that made them; the runs' records are in runs/.
 
+The figures on this page come from the tile of run tile-08, which is signed off, and the top of run top-11, which is
+not: that run failed setup on two result chains and a missing port buffer on rst_n, which the ECO of commit da9024b
+mends without moving a pin or the outline. The clock insertion delays and the hand-off files change with that ECO.
+
 Views
 -----
 

@@ -444,7 +444,11 @@ twice the planned 55 ps per 100 um (runs top-06 and top-08).
 The clock enters at the middle of the north edge. A trunk of BUFx24 repeaters runs west and east along the foot of
 the north strip to a balanced branch on each side, and delay buffers ahead of the earlier of the trunk and the top's
 register tree balance a tile's registers (one trunk delay and the tile's insertion delay of about 250 ps from its
-slow view) against the top's registers (run top-03). The SRAMs' clock pins hang on leaf buffers of the register tree.
+slow view) against the top's registers (run top-03). The SRAMs' clock pins hang on leaf buffers of the register tree. The balance is
+taken again on the extracted routes, where delay buffers that the global routes' longer reading of the trunk put
+ahead of the register head come out again (run top-11). The collector's capture registers take one delay buffer more
+on each leaf, since the result chains from the west tiles end there with the least slack, while the registers drive
+the result ports with over 140 ps in hand (run top-11).
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

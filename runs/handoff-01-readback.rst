@@ -1,8 +1,8 @@
 handoff-01: both levels' hand-off read back
 ===========================================
 
-``make handoff`` wrote each level's hand-off from the layouts of runs tile-08 and top-11, and ``make handoff-check``
-read both back in the router as chip integration would (signoff/scripts/handoff_read.tcl, one session for the LEF and
+``make handoff`` wrote each level's hand-off from the layouts of runs tile-08 and top-11 (the top's is not signed
+off; see run top-11), and ``make handoff-check`` at commit f7b1fa9 read both back in the router as chip integration would (signoff/scripts/handoff_read.tcl, one session for the LEF and
 Liberty, one for each mode's SDC and one for each corner's port timing on each side)::
 
     make handoff handoff-check

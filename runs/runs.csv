@@ -17,3 +17,6 @@ tile-06-signoff,cps_tile,signoff,7.1,0,6.9,0,0,7803,dc3caeb,signoff PASS on the 
 tile-07-signoff,cps_tile,signoff,7.1,0,6.9,0,0,7803,20a2092,rebuilt by make on a new machine (picture byte-identical); signoff PASS with the figures of tile-05
 top-10-signoff,cps_top,signoff,5.6,0,5.4,,0,124755,dc3caeb,SIGNOFF FAIL only on stale pending rows: M4.S.2 144 to 0 with outline-only SRAMs; levels item passes (tile-07); drc and levels alone PASS
 tile-08-signoff,cps_tile,signoff,2.9,0,9.0,0,0,7787,26cf6f0,outline sized for the routed cells (576 rows; die 13810 um2); utilization 59.9%; rtl needs [[retimed]] for 35 unpaired bits (1509dad); SIGNOFF PASS
+top-11-flow,cps_top,eco,4.5,0,3.2,31,0,131365,b5605be,outline 1111.1 x 232.7 um sized for the routed top; launch fence under the north strip; first ECO -11.1 ps until the ECO took out global route's surplus register-head delay buffers
+handoff-01,both,handoff,,,,,,,f7b1fa9,hand-off read back: pins layers and SDC clean; models within 2.0 ps better and 1.8 ps worse than the routed netlists; three damaged views caught
+top-11-eco-fix,cps_top,eco,29.7,0,3.1,,0,131369,da9024b,ECO puts rst_n's port buffer back and delays the collector's capture registers by a BUFx2 on 28 leaves; flat +9.6/+3.0 ps; in a separate build folder; record in top-11-signoff; not yet signed off
