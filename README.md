@@ -7,68 +7,88 @@ primitive's 1/w and barycentric planes there in FP32, divides by 1/w and returns
 their coarse derivatives to the shader dispatcher, a fixed 34 cycles later. It is built on ASAP7 at 1.2 GHz as eight
 hardened tiles (`cps_tile`) and a top level (`cps_top`) with eight SRAMs.
 
-![routed cps_tile, 86.4 x 150.1 um, run tile-05 (picture made by flow/cps_tile/picture.tcl)](doc/cps_tile.png)
+![routed cps_top, 1,111.1 x 232.7 um: eight tiles in a row, the SRAMs, feeder and collector in the center, the broadcast buses in the north strip and the result chains in the south strip (run top-11; picture made by flow/cps_top/picture.tcl)](doc/cps_top.png)
 
-The routed top, 1,080.0 x 216.5 um (run top-08, picture made by flow/cps_top/picture.tcl), is in doc/cps_top.png.
-
-## Targets and results
-
-The RTL is frozen at commit ea2ca32. After the machine was replaced, make rebuilt both levels from the committed files
-(commit 20a2092) to the layouts of runs tile-05 and top-08: both pictures are byte-identical to the committed ones,
-and the flows end at the same slack. The tile's sign-off figures come from its whole run tile-07 on that build (equal
-to run tile-05's), the top's from its whole run top-10 (flow of commit b42600b, GDS of commit dc3caeb), whose figures
-equal those of run top-09. Records are in runs/. Sign-off is the installed `signoff` command, and only its SIGNOFF
-PASS counts as signed off. **The design is not signed off.** The tile has SIGNOFF PASS (run tile-07). The top's whole
-run top-10 passed 28 checks and ended SIGNOFF FAIL on drc and levels, each only because its pending row had nothing
-left to cover: the SRAMs' black boxes (commit dc3caeb) took rule M4.S.2 from 144 markers to none, and the tile's run
-tile-07 satisfies levels. Both rows are removed, and a run of those two checks alone on the same layout with the rows
-gone passed both (`--only drc,levels`, SIGNOFF PARTIAL, run top-10). A whole top run on the pending list as it now
-stands is still to do.
-
-| target (the specification's) | measured | run |
-|---|---|---|
-| 833 ps at SS with 5% OCV, setup and hold, both modes | tile: setup +7.1 ps at SS, hold +6.9 ps at FF | tile-07, sign-off |
-| | top: setup +5.6 ps at SS, hold +5.4 ps at FF, both modes | top-10, sign-off |
-| | flat across both levels: setup +2.5 ps at SS, hold +5.7 ps at FF (tiles as routed netlists) | top-08, own check |
-| setup uncertainty 25 ps, hold 8 ps; port budgets 375/333 ps, APB 2.0 ns | in the SDC of both modes; sign-off's sdc and constrained checks pass | tile-07, top-10 |
-| latency at most 37 cycles, constant | 34 cycles in every bench run | bench (top-10) |
-| throughput at least 0.99 | 1.00 | bench run workload (top-10) |
-| tile utilization 60% | 60% at the floorplan; 64.0% after the tree, repair and hold buffers | tile-01, tile-05 |
-| top utilization 52% | 52.0% at the floorplan; 54.3% placed, 54.6% after the ECO | top-08, own check |
-| channels between tiles at most 12 um | 4.32 um | top-08, own check |
-| tile on M1 to M6, top on M1 to M7, M8 and M9 power only | met; sign-off's routing check passes at both levels | tile-07, top-10 |
-| SLVT at most 35% of cells | tile 8.3%; top 11.5% | own check on tile-05 and top-08 |
-| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.16%; top 0.50% on VDD, 0.53% on VSS (SRAMs at 3 mW each, an estimate) | tile-07, top-10 |
-| every arithmetic stage at least 70% of the period (routed tile) | lowest 85.0% (edge and adder stages) | own check on tile-05 |
-| no pipeline register driving more than 24 sinks | 24 at most | own check on tile-05 |
-| scan: every chain shifts end to end | tile 4 chains, top 9 chains through the tiles, all pass | own check on tile-05 and top-08 |
-| cells: tile about 28,000, top about 18,000 of its own | tile 46,526 synthesized (planned size corrected to 47,000); top 18,031 | tile-05; top-08 |
-| outline at 60% and 52% | tile die 86.40 x 150.12 um (12,970 um2); top die 1,080.00 x 216.54 um (233,863 um2) | tile-05, top-08 |
+The routed tile, 86.4 x 159.8 um (run tile-08, picture made by flow/cps_tile/picture.tcl), is in doc/cps_tile.png.
 
 ## Status
+
+Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. The figures below come
+from the tile's layout of commit 26cf6f0 (unchanged since), signed off in run tile-08 with the configuration of commit
+1509dad, and from the top's layout of commit b5605be, judged in run top-11 at commit bb01967, with the own checks and
+the hand-off read-back on those layouts. Commit da9024b changes the top's ECO, and the figures of that layout are
+marked as such. Records are in runs/.
+
+**The design is not signed off.** `cps_tile` has SIGNOFF PASS (run tile-08). The top's whole run top-11 on the new
+outline failed two checks, slack (setup at SS, -6.0 and -4.4 ps on two result chains from the west tiles
+into the collector) and electrical (rst_n reached logic with no port buffer); 25 others passed, and routing, levels,
+goals and record had not ended when the session stopped. The ECO now fixes both misses (commit da9024b): it puts rst_n's
+port buffer back and delays the collector's capture registers by a buffer on each leaf, and the flow then ends at
++29.7 ps setup and +3.1 ps hold, with flat timing across both levels at +9.6 ps setup at SS and +3.0 ps hold at FF.
+That layout has not had a sign-off run yet; the next whole top run (about 3.3 hours at -j 10 here) decides.
 
 Closed:
 
 - The specification, interface, design review, reference model and the ten-run bench. Coverage (tile 99.7% of lines
-  and 99.5% of branches), mutants and the bench run in CI at both levels.
-- `cps_tile` is signed off: SIGNOFF PASS in a whole run on its layout as make rebuilds it (run tile-07, on the
-  layout of run tile-05). Its own checks pass on that layout: fan-out, stage balance, SLVT share, floorplan and scan
-  chains.
-- `cps_top` reaches GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) through floorplan,
-  scan, placement with BUFx12f bus repeaters, a balanced clock trunk, routing on M1 to M7 and a scripted ECO (runs
-  top-01 to top-08). The SRAMs are outline-only black boxes in its GDS (commit dc3caeb). Its whole sign-off run top-10
-  passed 28 checks (timing, routing, LVS and IR included); in drc no judged rule fails in its 476 sampled windows.
-- The RTL is frozen at ea2ca32 (see the specification's RTL freeze section).
+  and 99.5% of branches), mutants and the bench run in CI at both levels. The RTL is frozen at ea2ca32.
+- Both outlines are sized for the cells that the routed designs hold (the specification's Floorplan section): tile
+  die 13,810.2 um2 (goal at most 14,000), top die 258,598 um2 (goal at most 262,000). Both floorplan checks pass on
+  the final layouts: tile 59.9%, top 52.0%.
+- `cps_tile` is signed off: SIGNOFF PASS, 27 checks (run tile-08).
+- `cps_top` on the new outline reaches GDS and passes in its whole run top-11 every check but slack and electrical
+  (lvs, drc, ir, timing corners, clocks, sdc, macros and 18 more passed; routing, levels, goals and record had not
+  ended), with the SRAMs as outline-only black boxes.
+- Every own check passes on the final layouts in one `make own-checks`, which now runs them all and fails at the end
+  if any failed: fan-out, stages, SLVT at both levels, both floorplans, four-state reset, scan shift at both levels,
+  flat timing (10 passed, 0 failed).
+- `make handoff` writes each level's hand-off (GDS, LEF, Liberty at SS, TT and FF with named operating conditions,
+  netlists with and without supply pins, SPEF, each mode's SDC, manifest), and `make handoff-check` reads both back
+  and holds each model's port timing to its routed netlist's (run handoff-01). The integration notes are in
+  doc/integration.rst.
 
 Open:
 
-- `cps_top` is not signed off. Its whole run top-10 ended SIGNOFF FAIL because the pending rows of drc (rule M4.S.2)
-  and levels (the tile's run) no longer covered a failure, and the command fails a row that covers nothing. Both rows
-  are removed, and drc and levels run alone then passed (SIGNOFF PARTIAL). A whole top run on the pending list as it
-  now stands (about 3.5 hours at -j 8) is the next step.
-- The top's utilization is 54.3% once placed (54.6% after the ECO) against 52%, so its floorplan check fails; the
-  tile's is 64.0% after the tree, repair and hold buffers against 60%. Both stand in signoff/pending.
+- `cps_top` is not signed off. Run top-11 failed slack (setup at SS, -6.0 and -4.4 ps on two result chains from the
+  west tiles into the collector) and electrical (rst_n without a port buffer). The ECO of commit da9024b fixes both
+  at the flow's level (+29.7 ps setup, +3.1 ps hold; flat +9.6 and +3.0 ps), and a whole top run on that layout
+  is the next step. signoff/pending is empty: that run starts with nothing listed.
+- The hand-off views in build/handoff/ and their read-back (run handoff-01) are of the top's layout of run top-11,
+  which is not signed off, and must be rebuilt from the layout that the next run signs off.
+- `make signoff` from a clean checkout with an empty build folder has not been run in one piece: the runs above were
+  made stage by stage on the same committed flow (about 5.5 hours in one piece here: the top's whole run alone takes
+  about 3.5 hours at -j 10).
+- Release 1.0 is not made: `signoff run --release` has not been run at either level, and there is no release note.
 - Every figure that involves the SRAMs rests on their typical-only view derated by 10%, and is an estimate.
+- The flow's own stop on constraints that match nothing (the floorplan scripts) looks for the timer's "not found."
+  at the end of the line; the router now adds "Near it: ..." after it, so such a warning would pass the floorplan
+  stage. The hand-off read-back catches that form (run handoff-01), and sign-off's sdc check judges the constraints
+  independently.
+- The tile's rtl check rests on random cycles for 374 of 25,696 compare points, 35 bits of the second plane's
+  product registers listed under [[retimed]] because the check no longer pairs their names (run tile-08).
+
+## Targets and results
+
+| target (the specification's) | measured | run |
+|---|---|---|
+| 833 ps at SS with 5% OCV, setup and hold, both modes | tile: setup +2.9 ps at SS, hold +9.0 ps at FF | tile-08, sign-off |
+| | top: setup -6.0 ps at SS (two result chains into the collector miss), hold +1.8 ps at FF; the ECO of da9024b reads +29.7 / +3.1 ps in the flow, not yet signed off | top-11, sign-off |
+| | flat across both levels: setup +5.0 ps at SS, hold +3.1 ps at FF (tiles as routed netlists) | top-11 layout, own check |
+| setup uncertainty 25 ps, hold 8 ps; port budgets 375/333 ps, APB 2.0 ns | in the SDC of both modes; sign-off's sdc and constrained checks pass | tile-08, top-11 |
+| latency at most 37 cycles, constant | 34 cycles in every bench run | bench (top-11) |
+| throughput at least 0.99 | 1.00 | bench run workload (top-11) |
+| tile utilization 60% | 59.9% of the routed tile's core | tile-08, own check |
+| top utilization 52% | 52.0% of the routed top's core | top-11 layout, own check |
+| outline: tile die at most 14,000 um2, top at most 262,000 um2, about 5:1 | tile 86.40 x 159.84 um (13,810.2 um2); top 1,111.10 x 232.74 um (258,598 um2), 4.8:1 | tile-08, top-11 |
+| channels between tiles at most 12 um | 4.32 um | top-11 layout, own check |
+| tile on M1 to M6, top on M1 to M7, M8 and M9 power only | met; sign-off's routing check passes at both levels | tile-08, top-11 |
+| SLVT at most 35% of cells | tile 8.69%; top 0.07% | own check on the tile-08 and top-11 layouts |
+| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.23%; top 0.49% on VDD, 0.48% on VSS (SRAMs at 3 mW each, an estimate) | tile-08, top-11 |
+| every arithmetic stage at least 70% of the period (routed tile) | lowest 83.1% | own check on the tile-08 layout |
+| no pipeline register driving more than 24 sinks | 24 at most | own check on the tile-08 layout |
+| scan: every chain shifts end to end | tile 4 chains, top 9 chains through the tiles, all pass | own check on the tile-08 and top-11 layouts |
+| cells: tile about 47,000 (planned 28,000, corrected), top about 18,000 of its own | tile 46,526 synthesized, 51,259 placed; top 18,015 synthesized, 47,475 after the ECO (flow count, fill and taps aside) placed | tile-08, top-11 |
+| power on the sustained workload | tile 6.65 mW; top 132 mW (tiles and SRAMs included) | tile-08, top-11 |
+| models agree with the routed netlists (2 ps better, 15 ps worse at most) | at most 1.8 ps (tile) and 2.0 ps (top) better, 1.8 ps worse | handoff-01 |
 
 ## Layout of the repository
 
@@ -80,8 +100,8 @@ Open:
 | tb/ | self-checking top-level bench, four-state reset bench, simulation models of the SRAMs and the clock-gate cell |
 | tests/ | generated cases (tests/cases/) and unit benches and checks (tests/unit/) |
 | constraints/ | SDC of each level in the func and shift modes |
-| flow/ | the Tcl flow of each level (setup, floorplan, power grid, placement, clock tree, routing, ECO, views) |
-| signoff/ | sign-off configurations, the specification's limits, pending items and the project's own checks |
+| flow/ | the Tcl flow of each level (setup, floorplan, power grid, placement, clock tree, routing, ECO, views) and the hand-off |
+| signoff/ | sign-off configurations, the specification's limits and the project's own checks |
 | runs/ | table of runs and a record of each run that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 
@@ -99,12 +119,13 @@ Yosys, KLayout) with the ASAP7 platform under `$FLOW_HOME`, Python 3.11 with pyt
 | `make route-tile eco-tile views-tile gds-tile` | tile clock tree, routing, ECO, hand-off views and GDS |
 | `make place-top`, `make route-top`, `make eco-top` | the top on the tile's views |
 | `make gds-top views-top picture-top` | the top's GDS, hand-off views and picture |
-| `make own-checks` | the checks that sign-off does not make (fan-out, stages, SLVT, floorplan, four-state reset, scan shift, flat timing) |
+| `make own-checks` | every check that sign-off does not make (fan-out, stages, SLVT, floorplans, four-state reset, scan shift, flat timing); fails at the end if any failed |
+| `make handoff`, `make handoff-check` | each level's hand-off into build/handoff/, and its read-back |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 `make ci` runs, in order: the model's self-checks, the regeneration of the cases (byte-identical), the FP32 unit bench,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement (it stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply), the floorplan
-and scan check, the equivalence of that netlist with the RTL, `signoff run --early` at both levels, and the bad cases
-that each own check must fail. Its last line counts the steps passed and failed.
+and scan check of the placed tile, the equivalence of that netlist with the RTL, `signoff run --early` at both levels,
+and the bad cases that each own check must fail. Its last line counts the steps passed and failed.
