@@ -25,7 +25,7 @@ into the collector) and electrical (rst_n reached logic with no port buffer); 25
 goals and record had not ended when the session stopped. The ECO now fixes both misses (commit da9024b): it puts rst_n's
 port buffer back and delays the collector's capture registers by a buffer on each leaf, and the flow then ends at
 +29.7 ps setup and +3.1 ps hold, with flat timing across both levels at +9.6 ps setup at SS and +3.0 ps hold at FF.
-That layout has not had a sign-off run yet; the next whole top run (about 3.3 hours at -j 10 here) decides.
+That layout has not had a sign-off run yet; the next whole top run (about 4 hours at -j 10 here) decides.
 
 Closed:
 
@@ -55,8 +55,8 @@ Open:
 - The hand-off views in build/handoff/ and their read-back (run handoff-01) are of the top's layout of run top-11,
   which is not signed off, and must be rebuilt from the layout that the next run signs off.
 - `make signoff` from a clean checkout with an empty build folder has not been run in one piece: the runs above were
-  made stage by stage on the same committed flow (about 5.5 hours in one piece here: the top's whole run alone takes
-  about 3.5 hours at -j 10).
+  made stage by stage on the same committed flow (about 6 hours in one piece here: the top's whole run alone takes
+  about 4 hours at -j 10).
 - Release 1.0 is not made: `signoff run --release` has not been run at either level, and there is no release note.
 - Every figure that involves the SRAMs rests on their typical-only view derated by 10%, and is an estimate.
 - The flow's own stop on constraints that match nothing (the floorplan scripts) looks for the timer's "not found."
