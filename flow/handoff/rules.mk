@@ -4,7 +4,7 @@
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 # the sign-off runs that judged the layouts handed off, as runs/ names them
 HANDOFF_TILE_RUN ?= tile-08
-HANDOFF_TOP_RUN ?= top-11
+HANDOFF_TOP_RUN ?= top-12
 HANDOFF_SCRIPTS = flow/handoff/handoff.tcl flow/handoff/liberty_conditions.py flow/handoff/manifest.py
 HANDOFF_CORNERS = slow:SS typical:TT fast:FF
 
