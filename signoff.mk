@@ -7,26 +7,53 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 .PHONY: signoff signoff-tile signoff-top own-checks
 
 # Each part runs even when an earlier one fails, since every failure is the next work; the last line counts them.
+# Parts that read nothing of each other overlap: the top is built while the tile's run goes on, and the own checks
+# run beside the top's run. The top's run waits for the tile's, whose report its power and levels checks read.
+# Threads: the tile's run (6) beside the router (8), and the top's run (10) beside the own checks (at most 4).
+# Each part's output goes to its log in OWN_DIR/parts.
+PARTS_DIR = $(OWN_DIR)/parts
+SIGNOFF_TILE_JOBS = 6
+SIGNOFF_TOP_JOBS = 10
+
 signoff:
-	@mkdir -p $(OWN_DIR)
-	@passed=0; failed=0; \
-	for part in signoff-tile signoff-top own-checks; do \
-	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part; then \
-	        passed=$$((passed + 1)); echo "PASS  $$part"; \
-	    else \
-	        failed=$$((failed + 1)); echo "FAIL  $$part"; \
-	    fi; \
-	done; \
+	@mkdir -p $(PARTS_DIR)
+	@rm -f $(PARTS_DIR)/*.status
+	@run_part() { \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$1 > $(PARTS_DIR)/$$1.log 2>&1; \
+	    then echo pass > $(PARTS_DIR)/$$1.status; else echo fail > $(PARTS_DIR)/$$1.status; fi; \
+	    echo "$$(date -u +%H:%M) $$(cat $(PARTS_DIR)/$$1.status | tr a-z A-Z)  $$1"; tail -n 2 $(PARTS_DIR)/$$1.log; \
+	}; \
+	echo "$$(date -u +%H:%M) start"; \
+	run_part build-tile; \
+	run_part signoff-tile-run & tile=$$!; \
+	run_part build-top; \
+	wait $$tile; \
+	run_part signoff-top-run & top=$$!; \
+	run_part own-checks; \
+	wait $$top; \
+	passed=$$(grep -l pass $(PARTS_DIR)/*.status | wc -l); failed=$$(grep -l fail $(PARTS_DIR)/*.status | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -eq 5 ]
 
-# tile: to GDS and views, then the whole sign-off run (SIGNOFF OPEN leaves the pending items listed)
-signoff-tile: gds-tile views-tile picture-tile
-	signoff run signoff/cps_tile.toml -j 8 --out $(SIGNOFF_DIR)/cps_tile
+.PHONY: build-tile build-top signoff-tile-run signoff-top-run
 
-# top: on the tile's views, to GDS, then its whole run, which also wants the tile's run above
-signoff-top: gds-top views-top picture-top
-	signoff run signoff/cps_top.toml -j 8 --out $(SIGNOFF_DIR)/cps_top
+build-tile: gds-tile views-tile picture-tile
+
+build-top: gds-top views-top picture-top
+
+# the whole sign-off runs alone, on what the builds above left (SIGNOFF OPEN leaves the pending items listed)
+signoff-tile-run:
+	signoff run signoff/cps_tile.toml -j $(SIGNOFF_TILE_JOBS) --out $(SIGNOFF_DIR)/cps_tile
+
+signoff-top-run:
+	signoff run signoff/cps_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_DIR)/cps_top
+
+# one level to GDS and views, then its whole run
+signoff-tile: build-tile
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-tile-run
+
+signoff-top: build-top
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-top-run
 
 # targets that the sign-off command does not measure
 # Every check runs, each in a make of its own with its log in OWN_DIR, even when an earlier one fails; each prints
