@@ -14,6 +14,9 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 PARTS_DIR = $(OWN_DIR)/parts
 SIGNOFF_TILE_JOBS = 6
 SIGNOFF_TOP_JOBS = 10
+# make signoff SIGNOFF_FLAGS=--release applies the release bars: nothing may be open, and each level's figures must
+# lie within 2% of runs/signoff.csv
+SIGNOFF_FLAGS =
 
 signoff:
 	@mkdir -p $(PARTS_DIR)
@@ -43,10 +46,10 @@ build-top: gds-top views-top picture-top
 
 # the whole sign-off runs alone, on what the builds above left (SIGNOFF OPEN leaves the pending items listed)
 signoff-tile-run:
-	signoff run signoff/cps_tile.toml -j $(SIGNOFF_TILE_JOBS) --out $(SIGNOFF_DIR)/cps_tile
+	signoff run signoff/cps_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/cps_tile
 
 signoff-top-run:
-	signoff run signoff/cps_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_DIR)/cps_top
+	signoff run signoff/cps_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/cps_top
 
 # one level to GDS and views, then its whole run
 signoff-tile: build-tile
