@@ -21,4 +21,4 @@ top-11-flow,cps_top,eco,4.5,0,3.2,31,0,131365,b5605be,outline 1111.1 x 232.7 um 
 handoff-01,both,handoff,,,,,,,f7b1fa9,hand-off read back: pins layers and SDC clean; models within 2.0 ps better and 1.8 ps worse than the routed netlists; three damaged views caught
 top-11-eco-fix,cps_top,eco,29.7,0,3.1,,0,131369,da9024b,ECO puts rst_n's port buffer back and delays the collector's capture registers by a BUFx2 on 28 leaves; flat +9.6/+3.0 ps; in a separate build folder; record in top-11-signoff; not yet signed off
 handoff-02,both,handoff,,,,,,,8e0ca90,hand-off of the top layout with the da9024b ECO (judged by top-12) read back: pins layers and SDC clean; models within 1.99 ps better and 1.79 ps worse; res_* clock to output +63.8 ps at SS from the leaf buffers
-own-12,both,own-checks,9.6,,3.0,,,,b0c4ac0,make own-checks on the tile-08 layout and the top layout with the da9024b ECO: 10 passed; flat +9.6 ps setup SS and +3.0 ps hold FF; SLVT tile 8.69% top 0.53%; top util 52.0%; channels 4.32 um
+own-12,both,own-checks,9.6,,3.0,,,,8e0ca90,make own-checks on the tile-08 layout and the top layout with the da9024b ECO: 10 passed; flat +9.6 ps setup SS and +3.0 ps hold FF; SLVT tile 8.69% top 0.53%; top util 52.0%; channels 4.32 um
