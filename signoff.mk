@@ -130,3 +130,20 @@ flat-timing: $(TOP_DIR)/eco.v $(TOP_DIR)/eco.slow.spef $(TOP_DIR)/eco.fast.spef 
 	    tail -n 1 $(OWN_DIR)/flat_$$corner.log; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# make signoff on a fresh clone of the committed HEAD with an empty build folder: the clean run that the README's
+# figures and a release come from. The clone stands beside this checkout, so that sign-off's lock check sees the same
+# surroundings, and its build folder is a link into CLEAN_CACHE. The summary is signoff.summary in the clone.
+CLEAN_ROOT ?= $(abspath ..)
+CLEAN_CACHE ?= /var/cache/mildenhall-cps/clean
+
+.PHONY: clean-signoff
+
+clean-signoff:
+	@commit=$$(git rev-parse --short HEAD); dir=$(CLEAN_ROOT)/mildenhall-cps-$$commit; cache=$(CLEAN_CACHE)/$$commit; \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+	    echo "clean-signoff: the working tree has uncommitted changes, which the clean run would not see"; exit 1; fi; \
+	rm -rf $$dir $$cache && mkdir -p $$cache && git clone -q --no-hardlinks . $$dir && ln -s $$cache $$dir/build && \
+	cd $$dir && git checkout -q $$commit && echo "clean run of $$commit in $$dir, started $$(date -u '+%F %H:%M')" && \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" 2>&1 | tee signoff.summary; \
+	status=$${PIPESTATUS[0]}; echo "ended $$(date -u '+%F %H:%M'), exit $$status" | tee -a signoff.summary; exit $$status
