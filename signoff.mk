@@ -144,6 +144,7 @@ clean-signoff:
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
 	    echo "clean-signoff: the working tree has uncommitted changes, which the clean run would not see"; exit 1; fi; \
 	rm -rf $$dir $$cache && mkdir -p $$cache && git clone -q --no-hardlinks . $$dir && ln -s $$cache $$dir/build && \
-	cd $$dir && git checkout -q $$commit && echo "clean run of $$commit in $$dir, started $$(date -u '+%F %H:%M')" && \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" 2>&1 | tee signoff.summary; \
+	cd $$dir && git checkout -q $$commit && \
+	echo "clean run of $$commit in $$dir, SIGNOFF_FLAGS=$(SIGNOFF_FLAGS), started $$(date -u '+%F %H:%M')" | tee signoff.summary && \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" 2>&1 | tee -a signoff.summary; \
 	status=$${PIPESTATUS[0]}; echo "ended $$(date -u '+%F %H:%M'), exit $$status" | tee -a signoff.summary; exit $$status
