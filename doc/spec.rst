@@ -448,7 +448,12 @@ slow view) against the top's registers (run top-03). The SRAMs' clock pins hang 
 taken again on the extracted routes, where delay buffers that the global routes' longer reading of the trunk put
 ahead of the register head come out again (run top-11). The collector's capture registers take one delay buffer more
 on each leaf, since the result chains from the west tiles end there with the least slack, while the registers drive
-the result ports with over 140 ps in hand (run top-11).
+the result ports with over 140 ps in hand (run top-11). They are port registers, so their clock must stay within 5% of
+the period (41.65 ps) of the mean arrival of the clock's registers, and its edge within 60 ps at TT: a BUFx2 on every
+leaf put two leaves 58 to 70 ps late and gave a 62.5 ps edge at 19 to 22 sinks (run top-12). The delay is a BUFx3, on
+the leaves whose registers stay within 30 ps of the mean with it (20 ps assumed for the buffer before routing, each
+leaf measured again after, and its buffer taken out again past 30 ps); the two leaves already 11 and 14 ps late keep
+their clock.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

@@ -104,19 +104,86 @@ proc unbuffered_inputs {} {
 # The capture registers of the result chains. In run top-11 sign-off read the chains from the west tiles into them
 # 10 ps worse than the flow's extraction, and two ended at -6.0 and -4.4 ps, while the collector's registers drive
 # the result ports with 145 ps in hand. A delay buffer ahead of their clock pins on each leaf moves their capture
-# later.
-proc delay_collector_clock {} {
+# later. They are port registers, though, and sign-off holds each port register's clock within 5% of the period
+# (41.65 ps) of the mean arrival of the clock's registers: with a BUFx2 on every leaf, run top-12 read two leaves 58
+# to 70 ps late (28 registers), and the BUFx2's edge at 19 to 22 sinks 62.5 ps at TT against 60. So each leaf gets a
+# BUFx3 (at SS 50 ps and a 60 ps edge into 11.5 fF, against 64 ps and 87 ps for a BUFx2), and only where the leaf's
+# registers will stay within collector_skew_cap of the mean: a leaf whose registers are already later than the cap
+# less collector_delay_guess keeps its clock as it is, and the delayed leaves are measured again once routed.
+set collector_skew_cap 30.0
+set collector_delay_guess 20.0
+set collector_delay_cell BUFx3_ASAP7_75t_R
+
+# {net pins}: the collector's capture registers' clock pins by the leaf net that clocks them.
+proc collector_leaves {} {
     set leaves {}
     foreach pin [get_pins -quiet {u_collector.res_used*/CLK u_collector.res_valid*/CLK}] {
         dict lappend leaves [get_name [get_nets -of_objects $pin]] $pin
     }
+    return $leaves
+}
+
+# The latest clock arrival at the slow corner among pins, less the mean arrival of the clock's registers, in ps.
+proc late_of_mean {pins mean} {
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin slow}]]
+    return [expr {$latest - $mean}]
+}
+
+proc delay_collector_clock {} {
+    set mean [mean_clock_arrival clk slow]
     set index 0
-    dict for {net pins} $leaves {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -buffer_name collector_clock_delay_$index \
-            -net_name collector_clock_delay_$index
+    dict for {net pins} [collector_leaves] {
+        set late [late_of_mean $pins $mean]
+        if {$late > $::collector_skew_cap - $::collector_delay_guess} {
+            puts [format "eco: leaf %s (%d registers) %+.1f ps of the mean, left as it is" $net [llength $pins] $late]
+            continue
+        }
+        insert_buffer -buffer_cell $::collector_delay_cell -load_pins $pins \
+            -buffer_name collector_clock_delay_$index -net_name collector_clock_delay_$index
         incr index
     }
     return $index
+}
+
+# Once routed and extracted: the delay buffers whose registers now lie past the cap come out again, their
+# registers back on the leaf that fed the buffer. Returns the buffers taken out.
+proc collector_delays_past_cap {} {
+    set mean [mean_clock_arrival clk slow]
+    set past {}
+    foreach buffer [get_cells -quiet collector_clock_delay_*] {
+        set output [get_pins -of_objects $buffer -filter "direction == output"]
+        set sinks [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        set late [late_of_mean $sinks $mean]
+        set edge [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max_rise}]]
+        puts [format "eco: %s: %d registers %+.1f ps of the mean, edge %.1f ps at SS" [get_name $buffer] \
+            [llength $sinks] $late $edge]
+        if {$late > $::collector_skew_cap} {
+            lappend past [get_name $buffer]
+        }
+    }
+    return $past
+}
+
+proc remove_delay_buffer {name} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst $name]
+    set upstream [[$buffer findITerm A] getNet]
+    set net [[$buffer findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            lappend sinks $iterm
+        }
+    }
+    foreach iterm [$buffer getITerms] {
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $upstream
+    }
+    odb::dbNet_destroy $net
 }
 
 set unbuffered [unbuffered_inputs]
@@ -130,6 +197,18 @@ route_changes {
 }
 read_constraints
 set_propagated_clock [all_clocks]
+set past [collector_delays_past_cap]
+if {[llength $past] > 0} {
+    route_changes {
+        foreach name $past {
+            remove_delay_buffer $name
+        }
+        puts "eco: [llength $past] delay buffers taken out again, past the cap: $past"
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
+    collector_delays_past_cap
+}
 
 # Hold buffers on the worst path of each end within 30 ps of missing setup, where that end has 15 ps of hold in hand
 # at the fast corner. The earlier stages' estimates put them in, and on the extracted routes some inputs had 54 ps
