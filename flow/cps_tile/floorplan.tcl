@@ -5,13 +5,9 @@ set setup_messages [utl::teeStringEnd]
 source flow/common/scan.tcl
 source flow/common/save.tcl
 
-# constraints that match nothing
-# The timer only warns of a name that matches no object, or of an exception left with an empty list (STA-0471 to
-# STA-0473), and then drops the constraint, so the flow stops on these warnings instead.
-set unmatched [regexp -all -inline -line {^\[WARNING STA-(?:[0-9]+\] .* not found\.|047[1-3]\] .*)$} $setup_messages]
-if {[llength $unmatched] > 0} {
-    error "constraints that match nothing: [join $unmatched {; }]"
-}
+# constraints that match nothing stop the flow (flow/common/unmatched.tcl)
+source flow/common/unmatched.tcl
+stop_on_unmatched_constraints $setup_messages
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,5 +1,10 @@
 # cps_top floorplan: outline, tiles, memories, fences, blockages, scan flops, taps and pins
+utl::teeStringBegin
 source flow/cps_top/setup.tcl
+set setup_messages [utl::teeStringEnd]
+# constraints that match nothing stop the flow (flow/common/unmatched.tcl)
+source flow/common/unmatched.tcl
+stop_on_unmatched_constraints $setup_messages
 source flow/common/scan.tcl
 source flow/common/save.tcl
 

@@ -99,6 +99,17 @@ if ! grep -q '^FAIL  case: 1 model slacks .*bc_sel setup' "$build/compare_ports.
   failures=$((failures + 1))
 fi
 
+# the floorplan stages' stop on constraints that match nothing: a name not found in both of the timer's forms, with
+# and without "Near it: ...", and an exception left with an empty list; the stage's clean warnings must pass
+MESSAGES=$cases/unmatched_bad.txt \
+  expect_failure unmatched '^FAIL unmatched 3$' "${router[@]}" tests/unit/unmatched_case.tcl
+if ! MESSAGES=$cases/unmatched_clean.txt "${router[@]}" tests/unit/unmatched_case.tcl > "$build/unmatched_clean.log" 2>&1; then
+  echo "not ok  unmatched_clean: the stage's clean warnings were taken as unmatched (see $build/unmatched_clean.log)"
+  failures=$((failures + 1))
+else
+  echo "ok      unmatched_clean: $(tail -n 1 "$build/unmatched_clean.log")"
+fi
+
 if [ "$failures" -gt 0 ]; then
   echo "test_checks: $failures cases did not fail as expected"
   exit 1
