@@ -43,7 +43,7 @@ leaves (BUFx2 ahead of each)        registers       clock after the mean, SS
 ==================================  ==============  ===============================================
 clknet_leaf_6, clknet_leaf_7        13 + 15         58.5 to 69.7 ps (already the latest leaves)
 five leaves                         10 to 14 each   36.6 to 39.6 ps
-nineteen leaves                     1 to 22 each    1.5 to 33.4 ps
+twenty-one leaves                   1 to 22 each    1.5 to 33.4 ps
 ==================================  ==============  ===============================================
 
 The BUFx2's edge into 19 to 22 sinks was 87 ps at SS by its table and 62.5 ps at TT as sign-off read it. The fix
