@@ -2,9 +2,9 @@
 # Included by the Makefile after the tile's and the top's rules.
 
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-# the sign-off runs that judged the layouts handed off, as runs/ names them
+# the sign-off runs that judged the layouts handed off, as runs/ names them (top-13 is a partial run)
 HANDOFF_TILE_RUN ?= tile-08
-HANDOFF_TOP_RUN ?= top-12
+HANDOFF_TOP_RUN ?= top-13
 HANDOFF_SCRIPTS = flow/handoff/handoff.tcl flow/handoff/liberty_conditions.py flow/handoff/manifest.py
 HANDOFF_CORNERS = slow:SS typical:TT fast:FF
 
