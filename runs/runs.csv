@@ -26,3 +26,4 @@ tile-09-release,cps_tile,signoff,2.9,0,9.0,,0,7787,b0c4ac0,signoff run --release
 top-12-signoff,cps_top,signoff,22.6,0,2.1,,0,131369,3506663,whole run on the da9024b ECO: 29 passed; failed clocks only (port skew 69.7 ps and 62.5 ps TT edge from the BUFx2 delays on the collector leaves); record written
 top-13-clocks,cps_top,signoff-partial,12.3,0,2.1,,,,9275e27,--only slack clocks electrical on the ECO with BUFx3 delays within 30 ps of the mean: all pass; port skew 31.6 ps; TT clock edge 43.7 ps; separate build folder
 handoff-03,both,handoff,,,,,,,b720723,hand-off of the 9275e27 ECO layout (rebuilt at 13d0832 byte-identical to the judged layouts) read back: models within 1.99 ps better and 1.79 ps worse
+own-13,both,own-checks,9.6,,3.0,,,,b720723,make own-checks on the tile-08 layout and the top layout with the 9275e27 ECO: 10 passed; flat +9.6 ps setup SS and +3.0 ps hold FF; SLVT tile 8.69% top 0.34%; top util 52.0%; channels 4.32 um

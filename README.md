@@ -17,7 +17,8 @@ Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as
 from the tile's layout of commit 26cf6f0 (unchanged since), signed off in run tile-08 and again under the release
 bars in run tile-09 (commit b0c4ac0), and from the top's layouts of the ECO of commit da9024b (whole run top-12 at
 commit 3506663) and of commit 9275e27 (partial run top-13), with the own checks and the hand-off read-back of the
-da9024b layout (runs own-12 and handoff-02, commit 8e0ca90). Records are in runs/.
+9275e27 layout (runs own-13 and handoff-03, commit b720723; both levels rebuilt there byte-identical to the judged
+layouts). Records are in runs/.
 
 **The design is not signed off.** `cps_tile` has SIGNOFF PASS (run tile-08), also under the release bars (run
 tile-09). The top's whole run top-12, on the ECO of da9024b, passed 29 checks, among them slack (+22.6 ps setup at
@@ -39,9 +40,9 @@ Closed:
   recorded figure equal (run tile-09).
 - `cps_top` on the ECO of da9024b passes every check of its whole run but clocks (run top-12), and the ECO of
   9275e27 passes clocks, slack and electrical (run top-13), with the SRAMs as outline-only black boxes.
-- Every own check passes in one `make own-checks` on the tile-08 layout and the top's layout of da9024b (run own-12):
-  fan-out, stages, SLVT at both levels, both floorplans, four-state reset, scan shift at both levels, flat timing
-  (+9.6 ps setup at SS, +3.0 ps hold at FF).
+- Every own check passes in one `make own-checks` on the tile-08 layout and the top's layout of 9275e27 (run
+  own-13, as on the da9024b layout in run own-12): fan-out, stages, SLVT at both levels, both floorplans, four-state
+  reset, scan shift at both levels, flat timing (+9.6 ps setup at SS, +3.0 ps hold at FF).
 - `make handoff` writes each level's hand-off (GDS, LEF, Liberty at SS, TT and FF with named operating conditions,
   netlists with and without supply pins, SPEF, each mode's SDC, manifest), and `make handoff-check` reads both back
   and holds each model's port timing to its routed netlist's (runs handoff-01 and handoff-02). The integration notes
@@ -53,8 +54,10 @@ Open:
 
 - `cps_top` is not signed off: the whole run on the layout of the ECO of 9275e27 is the next step. The partial run
   top-13 covers only the checks that the ECO's change touches.
-- The hand-off views and the own checks on the layout of 9275e27 come from the same scripts as for da9024b and were
-  not recorded as runs on it; the integration notes give the da9024b layout's figures (they name it).
+- The hand-off of the 9275e27 layout (run handoff-03) is of a top that is not signed off; the integration notes say
+  so where they give its figures.
+- CI took about 23.5 minutes on this machine beside other runs (11 of 11 passed on 6207be0), against about 20; the
+  top's bench, coverage and mutants take 11 of them.
 - `make signoff` from a clean checkout with an empty build folder has not been run in one piece. `make signoff` now
   overlaps the parts that read nothing of each other, and `make clean-signoff` runs it on a fresh clone beside the
   checkout (about 5 hours here: the tile's build and run, then the top's run).
@@ -73,25 +76,25 @@ Open:
 | 833 ps at SS with 5% OCV, setup and hold, both modes | tile: setup +2.9 ps at SS, hold +9.0 ps at FF | tile-08, tile-09 |
 | | top: setup +12.3 ps at SS, hold +2.1 ps at FF (ECO of 9275e27; partial run) | top-13 |
 | | top: setup +22.6 ps at SS, hold +2.1 ps at FF (ECO of da9024b; clocks failed) | top-12 |
-| | flat across both levels: setup +9.6 ps at SS, hold +3.0 ps at FF (tiles as routed netlists; ECO of da9024b) | own-12 |
+| | flat across both levels: setup +9.6 ps at SS, hold +3.0 ps at FF (tiles as routed netlists; ECO of 9275e27) | own-13 |
 | port skew at most 5% of the period | top 31.6 ps of 41.65 (9275e27); tile 7.1 ps | top-13, tile-08 |
 | clock edge at most 60 ps at TT | top 43.7 ps (9275e27) | top-13 |
 | setup uncertainty 25 ps, hold 8 ps; port budgets 375/333 ps, APB 2.0 ns | in the SDC of both modes; sign-off's sdc and constrained checks pass | tile-08, top-12 |
 | latency at most 37 cycles, constant | 34 cycles in every bench run | bench (top-12) |
 | throughput at least 0.99 | 1.00 | bench run workload (top-12) |
 | tile utilization 60% | 59.9% of the routed tile's core | tile-08, own check |
-| top utilization 52% | 52.0% of the routed top's core | own-12 |
+| top utilization 52% | 52.0% of the routed top's core | own-13 |
 | outline: tile die at most 14,000 um2, top at most 262,000 um2, about 5:1 | tile 86.40 x 159.84 um (13,810.2 um2); top 1,111.10 x 232.74 um (258,598 um2), 4.8:1 | tile-08, top-12 |
-| channels between tiles at most 12 um | 4.32 um | own-12 |
+| channels between tiles at most 12 um | 4.32 um | own-13 |
 | tile on M1 to M6, top on M1 to M7, M8 and M9 power only | met; sign-off's routing check passes at both levels | tile-08, top-12 |
-| SLVT at most 35% of cells | tile 8.69%; top 0.53% | own-12 |
+| SLVT at most 35% of cells | tile 8.69%; top 0.34% | own-13 |
 | static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.18% on VDD, 0.23% on VSS; top 0.49% on VDD, 0.48% on VSS (SRAMs at 3 mW each, an estimate) | tile-08, top-12 |
-| every arithmetic stage at least 70% of the period (routed tile) | lowest 83.1% | own-12 |
-| no pipeline register driving more than 24 sinks | 24 at most | own-12 |
-| scan: every chain shifts end to end | tile 4 chains, top 9 chains through the tiles, all pass | own-12 |
+| every arithmetic stage at least 70% of the period (routed tile) | lowest 83.1% | own-13 |
+| no pipeline register driving more than 24 sinks | 24 at most | own-13 |
+| scan: every chain shifts end to end | tile 4 chains, top 9 chains through the tiles, all pass | own-13 |
 | cells: tile about 47,000 (planned 28,000, corrected), top about 18,000 of its own | tile 46,526 synthesized, 51,259 placed; top 18,015 synthesized, about 47,500 after the ECO (flow count, fill and taps aside) | tile-08, top-12 |
 | power on the sustained workload | tile 6.65 mW; top 131.9 mW (tiles and SRAMs included) | tile-08, top-12 |
-| models agree with the routed netlists (2 ps better, 15 ps worse at most) | at most 1.8 ps (tile) and 1.99 ps (top) better, 1.8 ps worse | handoff-02 |
+| models agree with the routed netlists (2 ps better, 15 ps worse at most) | at most 1.8 ps (tile) and 1.99 ps (top) better, 1.8 ps worse | handoff-03 |
 
 ## Layout of the repository
 
