@@ -45,7 +45,7 @@ Closed:
   reset, scan shift at both levels, flat timing (+9.6 ps setup at SS, +3.0 ps hold at FF).
 - `make handoff` writes each level's hand-off (GDS, LEF, Liberty at SS, TT and FF with named operating conditions,
   netlists with and without supply pins, SPEF, each mode's SDC, manifest), and `make handoff-check` reads both back
-  and holds each model's port timing to its routed netlist's (runs handoff-01 and handoff-02). The integration notes
+  and holds each model's port timing to its routed netlist's (runs handoff-01 to handoff-03). The integration notes
   are in doc/integration.rst.
 - The floorplan stages of both levels stop on constraints that match nothing in either of the timer's forms
   (flow/common/unmatched.tcl, with a bad case in tests/unit/test_checks.sh).
@@ -56,6 +56,8 @@ Open:
   top-13 covers only the checks that the ECO's change touches.
 - The hand-off of the 9275e27 layout (run handoff-03) is of a top that is not signed off; the integration notes say
   so where they give its figures.
+- The ECO's step that takes a collector delay buffer out again when its leaf ends more than 30 ps after the mean
+  has not acted in any run yet (no leaf went past it in run top-13).
 - CI took about 23.5 minutes on this machine beside other runs (11 of 11 passed on 6207be0), against about 20; the
   top's bench, coverage and mutants take 11 of them.
 - `make signoff` from a clean checkout with an empty build folder has not been run in one piece. `make signoff` now
