@@ -134,3 +134,14 @@ check-floorplan-top: $(TOP_DIR)/eco.def
 	PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LEFS="$(MEMORY_LEFS)" TILE_LEF=$(TOP_TILE_VIEWS)/cps_tile.lef DEF=$< \
 	FLOW=flow/cps_top LIMITS=signoff/cps_top.limits.toml \
 	openroad -no_init -no_splash -exit signoff/scripts/check_floorplan_top.tcl
+
+# The ECO's take-out step (collector delay buffers past the cap) acted on the final database with a lower cap, and a
+# bad take-out that it must catch (tests/unit/eco_takeout.tcl). No routing; the log is the result.
+.PHONY: test-eco-takeout
+
+TAKEOUT_CAP = 20.0
+
+test-eco-takeout: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.slow.spef $(TOP_DIR)/eco.fast.spef
+	@mkdir -p $(BUILD_DIR)/checks
+	$(TOP_ROUTER_ENV) INPUT_DB=$(TOP_DIR)/eco.odb SPEF_SLOW=$(TOP_DIR)/eco.slow.spef SPEF_FAST=$(TOP_DIR)/eco.fast.spef \
+	TAKEOUT_CAP=$(TAKEOUT_CAP) $(ROUTER_RUN) tests/unit/eco_takeout.tcl 2>&1 | tee $(BUILD_DIR)/checks/eco_takeout.log
