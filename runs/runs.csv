@@ -27,3 +27,4 @@ top-12-signoff,cps_top,signoff,22.6,0,2.1,,0,131369,3506663,whole run on the da9
 top-13-clocks,cps_top,signoff-partial,12.3,0,2.1,,,,9275e27,--only slack clocks electrical on the ECO with BUFx3 delays within 30 ps of the mean: all pass; port skew 31.6 ps; TT clock edge 43.7 ps; separate build folder
 handoff-03,both,handoff,,,,,,,b720723,hand-off of the 9275e27 ECO layout (rebuilt at 13d0832 byte-identical to the judged layouts) read back: models within 1.99 ps better and 1.79 ps worse
 own-13,both,own-checks,9.6,,3.0,,,,b720723,make own-checks on the tile-08 layout and the top layout with the 9275e27 ECO: 10 passed; flat +9.6 ps setup SS and +3.0 ps hold FF; SLVT tile 8.69% top 0.34%; top util 52.0%; channels 4.32 um
+eco-takeout-01,cps_top,eco-test,,,,,,,334024a,make test-eco-takeout on the 9275e27 ECO layout: at the flow's 30 ps cap no buffer past it; at 20 ps 5 of 26 delay buffers taken out and their registers back on the upstream leaves (placement parasitics: +41 to +44 ps of the mean before and +9 to +10 after); a bad take-out caught; no routing

@@ -57,7 +57,9 @@ Open:
 - The hand-off of the 9275e27 layout (run handoff-03) is of a top that is not signed off; the integration notes say
   so where they give its figures.
 - The ECO's step that takes a collector delay buffer out again when its leaf ends more than 30 ps after the mean
-  has not acted in any run yet (no leaf went past it in run top-13).
+  has not acted in a flow run (no leaf went past it). `make test-eco-takeout` runs it on the final database with a
+  20 ps cap: it took out 5 buffers, put their registers back on the upstream leaves, and caught a bad take-out
+  (run eco-takeout-01); the routing of such a change is not exercised.
 - CI took about 23.5 minutes on this machine beside other runs (11 of 11 passed on 6207be0), against about 20; the
   top's bench, coverage and mutants take 11 of them.
 - `make signoff` from a clean checkout with an empty build folder has not been run in one piece. `make signoff` now
