@@ -34,7 +34,7 @@ signoff:
 	run_part signoff-top-run & top=$$!; \
 	run_part own-checks; \
 	wait $$top; \
-	passed=$$(grep -l pass $(PARTS_DIR)/*.status | wc -l); failed=$$(grep -l fail $(PARTS_DIR)/*.status | wc -l); \
+	passed=$$(cat $(PARTS_DIR)/*.status | grep -c pass || true); failed=$$(cat $(PARTS_DIR)/*.status | grep -c fail || true); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq 5 ]
 
