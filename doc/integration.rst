@@ -6,11 +6,10 @@ mildenhall-cps is handed to chip integration as one hardened block, ``cps_top``,
 their behaviour are in the interface document, and the state of sign-off is in the README. Figures name the run
 that made them; the runs' records are in runs/.
 
-The figures on this page come from the tile of run tile-08, which is signed off, and the top with the ECO of commit
-9275e27, whose hand-off was built and read back in run handoff-03. That top is not signed off: its whole run has not
-been made, and a partial run (top-13) passed the slack, clocks and electrical checks on it. Power and IR drop come
-from run top-12, on the layout of the ECO before it (da9024b), which differs from it only in the clock delay buffers
-ahead of the collector's capture registers (26 BUFx3 in place of 28 BUFx2) and the repair after them.
+The figures on this page come from run clean-01, which signed off both levels under the release bars at commit
+ad8fab4 (release 1.0): the tile of run tile-08 and the top with the ECO of commit 9275e27, rebuilt there
+byte-identical. The hand-off was built and read back in that run's folder (run handoff-04). Power and IR drop at the
+top are clean-01's, and equal to run top-12's to the figures given here.
 
 Views
 -----
@@ -80,9 +79,9 @@ north and south at a 10.8 um pitch (1.6 um wide), and the chip feeds them at the
 signoff/cps_top.sources.toml lists: 2,142 points on the 102 VDD straps and 2,163 on the 103 VSS straps, 10.8 um
 apart along each strap. The static
 drop is at most 2% per rail, shared as 0.5% inside each tile and 1.5% at the top. On the sustained workload the block
-draws 131.9 mW at TT (tiles and SRAMs included, the SRAMs at 3 mW each, an estimate; run top-12), about 188 mA in
+draws 131.9 mW at TT (tiles and SRAMs included, the SRAMs at 3 mW each, an estimate; run clean-01), about 188 mA in
 each rail at 0.70 V, some 88 uA a feed point on average. The static drop was 0.49% on VDD and 0.48% on VSS at the top
-(run top-12) and 0.18% and 0.23% inside a tile (run tile-08): added up, 0.67% on VDD and 0.71% on VSS, against 2%.
+(run clean-01) and 0.18% and 0.23% inside a tile (run tile-08): added up, 0.67% on VDD and 0.71% on VSS, against 2%.
 
 M8 and M9 are reserved for power over the whole block. The tile's supply pins are on M6, and the top joins them with
 M7 straps.

@@ -28,3 +28,7 @@ top-13-clocks,cps_top,signoff-partial,12.3,0,2.1,,,,9275e27,--only slack clocks 
 handoff-03,both,handoff,,,,,,,b720723,hand-off of the 9275e27 ECO layout (rebuilt at 13d0832 byte-identical to the judged layouts) read back: models within 1.99 ps better and 1.79 ps worse
 own-13,both,own-checks,9.6,,3.0,,,,b720723,make own-checks on the tile-08 layout and the top layout with the 9275e27 ECO: 10 passed; flat +9.6 ps setup SS and +3.0 ps hold FF; SLVT tile 8.69% top 0.34%; top util 52.0%; channels 4.32 um
 eco-takeout-01,cps_top,eco-test,,,,,,,334024a,make test-eco-takeout on the 9275e27 ECO layout: at the flow's 30 ps cap no buffer past it; at 20 ps 5 of 26 delay buffers taken out and their registers back on the upstream leaves (placement parasitics: +41 to +44 ps of the mean before and +9 to +10 after); a bad take-out caught; no routing
+clean-01-tile,cps_tile,signoff-release,2.9,0,9.0,,0,7787,ad8fab4,make clean-signoff SIGNOFF_FLAGS=--release: tile rebuilt from RTL byte-identical to tile-08; SIGNOFF PASS 28 under the release bars
+clean-01-top,cps_top,signoff-release,12.3,0,2.1,,0,8631,ad8fab4,same run: top rebuilt byte-identical to top-13's layout (ECO of 9275e27); SIGNOFF PASS 31 under the release bars; port skew 31.6 ps; TT edge 43.7 ps; IR 0.489/0.480%; 131.9 mW
+clean-01-own,both,own-checks,9.6,,3.0,,,,ad8fab4,same run: own checks 10 passed; the make target exited 1 after all five parts passed (its part count under pipefail; fixed after)
+handoff-04,both,handoff,,,,,,,ad8fab4,make handoff handoff-check in clean-01's clone: 2 passed; models as handoff-03; files equal but GDS time stamps

@@ -7,27 +7,21 @@ primitive's 1/w and barycentric planes there in FP32, divides by 1/w and returns
 their coarse derivatives to the shader dispatcher, a fixed 34 cycles later. It is built on ASAP7 at 1.2 GHz as eight
 hardened tiles (`cps_tile`) and a top level (`cps_top`) with eight SRAMs.
 
-![routed cps_top, 1,111.1 x 232.7 um: eight tiles in a row, the SRAMs, feeder and collector in the center, the broadcast buses in the north strip and the result chains in the south strip (layout of the ECO of commit 9275e27, run top-13; picture made by flow/cps_top/picture.tcl)](doc/cps_top.png)
+![routed cps_top, 1,111.1 x 232.7 um: eight tiles in a row, the SRAMs, feeder and collector in the center, the broadcast buses in the north strip and the result chains in the south strip (layout of the ECO of commit 9275e27, signed off in run clean-01; picture made by flow/cps_top/picture.tcl)](doc/cps_top.png)
 
 The routed tile, 86.4 x 159.8 um (run tile-08, picture made by flow/cps_tile/picture.tcl), is in doc/cps_tile.png.
 
 ## Status
 
 Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. The figures below come
-from the tile's layout of commit 26cf6f0 (unchanged since), signed off in run tile-08 and again under the release
-bars in run tile-09 (commit b0c4ac0), and from the top's layouts of the ECO of commit da9024b (whole run top-12 at
-commit 3506663) and of commit 9275e27 (partial run top-13), with the own checks and the hand-off read-back of the
-9275e27 layout (runs own-13 and handoff-03, commit b720723; both levels rebuilt there byte-identical to the judged
-layouts). Records are in runs/.
+from run clean-01: `make clean-signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit ad8fab4 with an empty build
+folder, which rebuilt both levels from the RTL, ran the sign-off command under the release bars at both levels and
+ran every own check (record in runs/clean-01-release.rst). Both layouts came out byte-identical to the ones judged
+before (the tile's eco.def of run tile-08, the top's of run top-13, the ECO of commit 9275e27). Records are in runs/.
 
-**The design is not signed off.** `cps_tile` has SIGNOFF PASS (run tile-08), also under the release bars (run
-tile-09). The top's whole run top-12, on the ECO of da9024b, passed 29 checks, among them slack (+22.6 ps setup at
-SS, +2.1 ps hold at FF), electrical, lvs, drc, routing, ir and levels, and failed one, clocks: the delay buffers that
-the ECO put ahead of the collector's capture registers made two leaves of these port registers 58 to 70 ps late
-against a port-skew limit of 41.65 ps, and gave a 62.5 ps clock edge at TT against 60 ps. The ECO of commit
-9275e27 uses a BUFx3 and keeps each leaf within 30 ps of the mean. On that layout a partial run (top-13: slack,
-clocks, electrical) passed all three: setup +12.3 ps at SS, hold +2.1 ps at FF, port skew 31.6 ps, clock edge 43.7
-ps. The whole top run on that layout (about 4 hours at -j 10 here) has not been made, so the top is not signed off.
+**The design is signed off, and released as 1.0 at commit ad8fab4** (doc/release.rst). In run clean-01 `cps_tile`
+has SIGNOFF PASS with 28 checks and `cps_top` SIGNOFF PASS with 31 checks, both under the release bars, and
+the own checks passed 10 of 10. The commits after ad8fab4 add records, documents and a test of the flow only.
 
 Closed:
 
@@ -35,70 +29,67 @@ Closed:
   and 99.5% of branches), mutants and the bench run in CI at both levels. The RTL is frozen at ea2ca32.
 - Both outlines are sized for the cells that the routed designs hold (the specification's Floorplan section): tile
   die 13,810.2 um2 (goal at most 14,000), top die 258,598 um2 (goal at most 262,000). Both floorplan checks pass on
-  the final layouts: tile 59.9%, top 52.0%.
-- `cps_tile` is signed off: SIGNOFF PASS, 27 checks (run tile-08), and 28 under the release bars with every
-  recorded figure equal (run tile-09).
-- `cps_top` on the ECO of da9024b passes every check of its whole run but clocks (run top-12), and the ECO of
-  9275e27 passes clocks, slack and electrical (run top-13), with the SRAMs as outline-only black boxes.
-- Every own check passes in one `make own-checks` on the tile-08 layout and the top's layout of 9275e27 (run
-  own-13, as on the da9024b layout in run own-12): fan-out, stages, SLVT at both levels, both floorplans, four-state
-  reset, scan shift at both levels, flat timing (+9.6 ps setup at SS, +3.0 ps hold at FF).
+  the final layouts: tile 59.9%, top 52.0% (run clean-01).
+- `cps_tile`: SIGNOFF PASS under the release bars, 28 checks, every recorded figure within 2% of runs/signoff.csv
+  (run clean-01; before it tile-08 and tile-09).
+- `cps_top`: SIGNOFF PASS under the release bars, 31 checks, with the SRAMs as outline-only black boxes (run
+  clean-01). The clock misses of run top-12 are closed by the ECO of 9275e27.
+- Every own check passes in `make own-checks` (run clean-01): fan-out, stages, SLVT at both levels, both floorplans,
+  four-state reset, scan shift at both levels, flat timing (+9.6 ps setup at SS, +3.0 ps hold at FF).
 - `make handoff` writes each level's hand-off (GDS, LEF, Liberty at SS, TT and FF with named operating conditions,
   netlists with and without supply pins, SPEF, each mode's SDC, manifest), and `make handoff-check` reads both back
-  and holds each model's port timing to its routed netlist's (runs handoff-01 to handoff-03). The integration notes
-  are in doc/integration.rst.
+  and holds each model's port timing to its routed netlist's (runs handoff-01 to handoff-04; handoff-04 at the
+  release commit). The integration notes are in doc/integration.rst.
 - The floorplan stages of both levels stop on constraints that match nothing in either of the timer's forms
   (flow/common/unmatched.tcl, with a bad case in tests/unit/test_checks.sh).
+- CI (`.ci/run` on a fresh clone with an empty HOME) passed 11 of 11 on 5940898 in 19 min 37 s, niced beside the
+  top's sign-off run.
 
 Open:
 
-- `cps_top` is not signed off: the whole run on the layout of the ECO of 9275e27 is the next step. The partial run
-  top-13 covers only the checks that the ECO's change touches.
-- The hand-off of the 9275e27 layout (run handoff-03) is of a top that is not signed off; the integration notes say
-  so where they give its figures.
+- `make signoff` gave all five parts PASS in run clean-01, but the target then exited 1 on its own count of the parts
+  (a grep that finds nothing returned 1 under pipefail); the count is fixed in signoff.mk and was checked on passing
+  and failing part status files, not by another whole run.
 - The ECO's step that takes a collector delay buffer out again when its leaf ends more than 30 ps after the mean
   has not acted in a flow run (no leaf went past it). `make test-eco-takeout` runs it on the final database with a
   20 ps cap: it took out 5 buffers, put their registers back on the upstream leaves, and caught a bad take-out
   (run eco-takeout-01); the routing of such a change is not exercised.
-- CI took about 23.5 minutes on this machine beside other runs (11 of 11 passed on 6207be0), against about 20; the
-  top's bench, coverage and mutants take 11 of them.
-- `make signoff` from a clean checkout with an empty build folder has not been run in one piece. `make signoff` now
-  overlaps the parts that read nothing of each other, and `make clean-signoff` runs it on a fresh clone beside the
-  checkout (about 5 hours here: the tile's build and run, then the top's run).
-- Release 1.0 is not made: the tile has passed under the release bars (run tile-09), the top has had no
-  `signoff run --release`, and there is no release note.
+- runs/signoff.csv holds the top's figures of run top-12 (the ECO of da9024b), which run clean-01's release bars
+  compared within 2%: setup there is +22.6 ps against +12.3 ps now (the bar is 2% of the period, 16.7 ps). The
+  file has not been recorded again on the released layout.
 - Every figure that involves the SRAMs rests on their typical-only view derated by 10%, and is an estimate.
 - The tile's rtl check rests on random cycles for 374 of 25,696 compare points, 35 bits of the second plane's
-  product registers listed under [[retimed]] because the check no longer pairs their names (run tile-08).
+  product registers listed under [[retimed]] because the check no longer pairs their names (run clean-01).
 - Surviving mutants of the kinds that the verification document lists (changing no port value) are not killed by
   any test; each draw shows a few.
+- The GDS of each level differs from build to build in the library's and structures' time stamps only (compared
+  record by record between run clean-01 and the build of run top-13); their geometry is equal.
 
 ## Targets and results
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| 833 ps at SS with 5% OCV, setup and hold, both modes | tile: setup +2.9 ps at SS, hold +9.0 ps at FF | tile-08, tile-09 |
-| | top: setup +12.3 ps at SS, hold +2.1 ps at FF (ECO of 9275e27; partial run) | top-13 |
-| | top: setup +22.6 ps at SS, hold +2.1 ps at FF (ECO of da9024b; clocks failed) | top-12 |
-| | flat across both levels: setup +9.6 ps at SS, hold +3.0 ps at FF (tiles as routed netlists; ECO of 9275e27) | own-13 |
-| port skew at most 5% of the period | top 31.6 ps of 41.65 (9275e27); tile 7.1 ps | top-13, tile-08 |
-| clock edge at most 60 ps at TT | top 43.7 ps (9275e27) | top-13 |
-| setup uncertainty 25 ps, hold 8 ps; port budgets 375/333 ps, APB 2.0 ns | in the SDC of both modes; sign-off's sdc and constrained checks pass | tile-08, top-12 |
-| latency at most 37 cycles, constant | 34 cycles in every bench run | bench (top-12) |
-| throughput at least 0.99 | 1.00 | bench run workload (top-12) |
-| tile utilization 60% | 59.9% of the routed tile's core | tile-08, own check |
-| top utilization 52% | 52.0% of the routed top's core | own-13 |
-| outline: tile die at most 14,000 um2, top at most 262,000 um2, about 5:1 | tile 86.40 x 159.84 um (13,810.2 um2); top 1,111.10 x 232.74 um (258,598 um2), 4.8:1 | tile-08, top-12 |
-| channels between tiles at most 12 um | 4.32 um | own-13 |
-| tile on M1 to M6, top on M1 to M7, M8 and M9 power only | met; sign-off's routing check passes at both levels | tile-08, top-12 |
-| SLVT at most 35% of cells | tile 8.69%; top 0.34% | own-13 |
-| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.18% on VDD, 0.23% on VSS; top 0.49% on VDD, 0.48% on VSS (SRAMs at 3 mW each, an estimate) | tile-08, top-12 |
-| every arithmetic stage at least 70% of the period (routed tile) | lowest 83.1% | own-13 |
-| no pipeline register driving more than 24 sinks | 24 at most | own-13 |
-| scan: every chain shifts end to end | tile 4 chains, top 9 chains through the tiles, all pass | own-13 |
-| cells: tile about 47,000 (planned 28,000, corrected), top about 18,000 of its own | tile 46,526 synthesized, 51,259 placed; top 18,015 synthesized, about 47,500 after the ECO (flow count, fill and taps aside) | tile-08, top-12 |
-| power on the sustained workload | tile 6.65 mW; top 131.9 mW (tiles and SRAMs included) | tile-08, top-12 |
-| models agree with the routed netlists (2 ps better, 15 ps worse at most) | at most 1.8 ps (tile) and 1.99 ps (top) better, 1.8 ps worse | handoff-03 |
+| 833 ps at SS with 5% OCV, setup and hold, both modes | tile: setup +2.9 ps at SS, hold +9.0 ps at FF | clean-01 |
+| | top: setup +12.3 ps at SS (east broadcast into tile 7), hold +2.1 ps at FF | clean-01 |
+| | flat across both levels: setup +9.6 ps at SS, hold +3.0 ps at FF (tiles as routed netlists) | clean-01 |
+| port skew at most 5% of the period | top 31.6 ps of 41.65; tile 7.1 ps | clean-01, tile-08 |
+| clock edge at most 60 ps at TT | top 43.7 ps | clean-01 |
+| setup uncertainty 25 ps, hold 8 ps; port budgets 375/333 ps, APB 2.0 ns | in the SDC of both modes; sign-off's sdc and constrained checks pass | clean-01 |
+| latency at most 37 cycles, constant | 34 cycles in every bench run | clean-01 |
+| throughput at least 0.99 | 1.00 | clean-01 (workload) |
+| tile utilization 60% | 59.9% of the routed tile's core | clean-01 (own check) |
+| top utilization 52% | 52.0% of the routed top's core | clean-01 (own check) |
+| outline: tile die at most 14,000 um2, top at most 262,000 um2, about 5:1 | tile 86.40 x 159.84 um (13,810.2 um2); top 1,111.10 x 232.74 um (258,598 um2), 4.8:1 | clean-01 |
+| channels between tiles at most 12 um | 4.32 um | clean-01 |
+| tile on M1 to M6, top on M1 to M7, M8 and M9 power only | met; sign-off's routing check passes at both levels | clean-01 |
+| SLVT at most 35% of cells | tile 8.69%; top 0.34% | clean-01 |
+| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.18% on VDD, 0.23% on VSS; top 0.49% on VDD, 0.48% on VSS (SRAMs at 3 mW each, an estimate) | tile-08, clean-01 |
+| every arithmetic stage at least 70% of the period (routed tile) | lowest 83.1% | clean-01 |
+| no pipeline register driving more than 24 sinks | 24 at most | clean-01 |
+| scan: every chain shifts end to end | tile 4 chains, top 9 chains through the tiles, all pass | clean-01 |
+| cells: tile about 47,000 (planned 28,000, corrected), top about 18,000 of its own | tile 46,526 synthesized, 51,259 placed; top 18,015 synthesized, about 47,500 after the ECO (flow count, fill and taps aside) | clean-01, tile-08, top-12 |
+| power on the sustained workload | tile 6.65 mW; top 131.9 mW (tiles and SRAMs included) | clean-01 |
+| models agree with the routed netlists (2 ps better, 15 ps worse at most) | at most 1.8 ps (tile) and 1.99 ps (top) better, 1.8 ps worse | handoff-03, handoff-04 |
 
 ## Layout of the repository
 
@@ -133,6 +124,7 @@ Yosys, KLayout) with the ASAP7 platform under `$FLOW_HOME`, Python 3.11 with pyt
 | `make handoff`, `make handoff-check` | each level's hand-off into build/handoff/, and its read-back |
 | `make signoff` | every level to GDS, then the sign-off command and the own checks, overlapped where independent; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make clean-signoff` | `make signoff` on a fresh clone of HEAD beside the checkout, with an empty build folder |
+| `make test-eco-takeout` | the top ECO's take-out step acted on the final top database with a lower cap, and a bad take-out that it must catch |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 `make ci` runs, in order: the model's self-checks, the regeneration of the cases (byte-identical), the FP32 unit bench,
