@@ -3,11 +3,15 @@
 // by a four-phase handshake (xfer_req, xfer_ack) with held data, and the access completes when the handshake is
 // back at rest. The same handshake brings the bank to the compute domain when it asks after its own reset. After
 // this domain's reset the target waits for the handshake to rest and reloads CTRL.BANK from the compute domain.
+// xfer_req is cleared as soon as presetn asserts (crossing_reset_n), so the compute domain never takes a request
+// that this domain's reset has not yet cleared, even at power-up or with pclk stopped. An access that the reset met
+// in its access phase is not carried out after the recovery: it completes with apb_pslverr and changes nothing.
 module cps_apb_target
   import cps_pkg::*;
   import cps_top_pkg::*;
 (
   input  logic                     pclk,
+  input  logic                     crossing_reset_n,
   input  logic                     control_reset_n,
   input  logic [1:0]               response_reset_n,
   input  logic                     register_reset_n,
@@ -54,6 +58,9 @@ module cps_apb_target
   logic                     xfer_for_access;
   logic                     access_active;
   logic                     access_waiting;
+  logic                     access_fresh;
+  logic                     access_cut;
+  logic                     request_next;
   logic [PART_GROUPS-1:0]   readback_load;
   logic [ROW_ADDR_BITS-1:0] row_index;
   logic [1:0]               row_part;
@@ -117,8 +124,11 @@ module cps_apb_target
   assign is_data = (word >= WORD_TABLE_DATA) && (word < WORD_TABLE_DATA + APB_WORD_BITS'(TABLE_DATA_WORDS));
   assign command_known = (apb_pwdata == COMMAND_COMMIT) || (apb_pwdata == COMMAND_READ);
 
-  // An access is decoded once, normally in its setup phase; one that starts during recovery waits for its end
+  // An access is decoded once, normally in its setup phase; one that starts during reset or recovery waits for the
+  // recovery's end. One that is in its access phase when it is decoded, with no setup phase seen since the reset
+  // reached this logic, was open when the reset came: it is cut, and completes with an error.
   assign decode = apb_psel & !access_active & (state != STATE_RECOVER);
+  assign access_cut = apb_penable & !access_fresh;
 
   assign access_error = !(is_ctrl | is_status | is_row | is_command | is_data)
                       | (apb_pwrite & is_status)
@@ -128,7 +138,7 @@ module cps_apb_target
                      & ((is_ctrl & (compute_ready_sync | (state != STATE_IDLE)))
                       | (is_command & command_known & compute_ready_sync));
 
-  assign write_ok = decode & apb_pwrite & !access_error & !access_long;
+  assign write_ok = decode & apb_pwrite & !access_error & !access_long & !access_cut;
 
   always_comb begin
     read_value = '0;
@@ -154,11 +164,36 @@ module cps_apb_target
   assign abort = !xfer_ack_sync & !compute_ready_sync & (xfer_table | !bank_request_sync);
   assign rest_reached = !xfer_ack_sync & (rest_count == 2'(REST_CYCLES - 1));
 
+  // Setup phases seen during the reset and the recovery; the flag is used at the first decode after them
+  always_ff @(posedge pclk) begin
+    if (!control_reset_n | (state == STATE_RECOVER)) begin
+      if (!apb_psel) begin
+        access_fresh <= 1'b0;
+      end else if (!apb_penable) begin
+        access_fresh <= 1'b1;
+      end
+    end else begin
+      access_fresh <= 1'b0;
+    end
+  end
+
+  // The request: raised from rest, dropped when acknowledged or withdrawn, and cleared by either reset
+  assign request_next = control_reset_n
+                      & (((state == STATE_IDLE) & (start_access | start_reload))
+                       | (xfer_req & !((state == STATE_REQUEST) & (xfer_ack_sync | abort))));
+
+  always_ff @(posedge pclk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
+      xfer_req <= 1'b0;
+    end else begin
+      xfer_req <= request_next;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!control_reset_n) begin
       state <= STATE_RECOVER;
       rest_count <= '0;
-      xfer_req <= 1'b0;
       xfer_for_access <= 1'b0;
       access_active <= 1'b0;
       access_waiting <= 1'b0;
@@ -175,9 +210,9 @@ module cps_apb_target
       // Decode
       if (decode) begin
         access_active <= 1'b1;
-        access_waiting <= access_long;
-        apb_pready <= !access_long;
-        apb_pslverr <= access_error;
+        access_waiting <= access_long & !access_cut;
+        apb_pready <= !access_long | access_cut;
+        apb_pslverr <= access_error | access_cut;
       end
 
       // Handshake
@@ -195,7 +230,6 @@ module cps_apb_target
         end
         STATE_IDLE: begin
           if (start_access | start_reload) begin
-            xfer_req <= 1'b1;
             xfer_for_access <= start_access;
             state <= STATE_REQUEST;
           end
@@ -207,10 +241,8 @@ module cps_apb_target
         end
         STATE_REQUEST: begin
           if (xfer_ack_sync) begin
-            xfer_req <= 1'b0;
             state <= STATE_RELEASE;
           end else if (abort) begin
-            xfer_req <= 1'b0;
             rest_count <= '0;
             state <= STATE_DRAIN;
           end
@@ -248,7 +280,7 @@ module cps_apb_target
       if (!response_reset_n[half]) begin
         apb_prdata[16*half +: 16] <= '0;
       end else if (decode) begin
-        apb_prdata[16*half +: 16] <= (apb_pwrite | access_error) ? 16'd0 : read_value[16*half +: 16];
+        apb_prdata[16*half +: 16] <= (apb_pwrite | access_error | access_cut) ? 16'd0 : read_value[16*half +: 16];
       end else if (apb_psel & apb_penable & apb_pready) begin
         apb_prdata[16*half +: 16] <= '0;
       end

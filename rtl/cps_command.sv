@@ -2,12 +2,15 @@
 // The APB target raises xfer_req with its data held. This side synchronizes the request, captures the held data,
 // carries out the transfer, raises xfer_ack and drops it again after xfer_req falls. A table command holds off one
 // quad (table_take) and uses the SRAM cycle that this frees. After a reset the domain raises bank_request and stays
-// not ready, so quad_ready and prim_ready stay low, until a bank transfer has brought the bank from CTRL.
+// not ready, so quad_ready and prim_ready stay low, until a bank transfer has brought the bank from CTRL. The flops
+// that the APB domain reads are cleared as soon as rst_n asserts (crossing_reset_n), so that domain never acts on
+// values that this domain's reset has not yet cleared, even at power-up or with clk stopped.
 module cps_command
   import cps_pkg::*;
   import cps_top_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        crossing_reset_n,
   input  logic                        reset_n,
 
   input  logic                        xfer_req,
@@ -83,8 +86,12 @@ module cps_command
   end
 
   // Bank select copy and readiness
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
+      compute_ready <= 1'b0;
+      bank_request <= 1'b0;
+      bank_active <= 1'b0;
+    end else if (!reset_n) begin
       compute_ready <= 1'b0;
       bank_request <= 1'b0;
       bank_active <= 1'b0;
@@ -100,9 +107,20 @@ module cps_command
   // Steps: request seen at A, data captured at A+1, quad held off at A+2, SRAM cycle from A+3 to A+4, read data
   // held and xfer_ack raised at A+5. A table command that finds the domain not ready is refused: it is not
   // acknowledged, and the APB target withdraws it.
+  always_ff @(posedge clk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
+      xfer_ack <= 1'b0;
+    end else if (!reset_n) begin
+      xfer_ack <= 1'b0;
+    end else if (bank_take | command_finish) begin
+      xfer_ack <= 1'b1;
+    end else if (!xfer_req_sync & !command_busy) begin
+      xfer_ack <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      xfer_ack <= 1'b0;
       command_busy <= 1'b0;
       command_refused <= 1'b0;
       command_start <= 1'b0;
@@ -131,12 +149,6 @@ module cps_command
         command_refused <= 1'b1;
       end else if (!xfer_req_sync) begin
         command_refused <= 1'b0;
-      end
-
-      if (bank_take | command_finish) begin
-        xfer_ack <= 1'b1;
-      end else if (!xfer_req_sync & !command_busy) begin
-        xfer_ack <= 1'b0;
       end
     end
   end

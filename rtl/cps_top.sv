@@ -60,6 +60,8 @@ module cps_top
 
   logic [RESET_COPIES-1:0]      reset_n;
   logic [PRESET_COPIES-1:0]     preset_n;
+  logic                         crossing_reset_n;
+  logic                         crossing_preset_n;
 
   logic [QUAD_BITS-1:0]         ing_quad;
   logic                         ing_quad_valid;
@@ -107,6 +109,7 @@ module cps_top
   ) u_reset (
     .clk        (clk),
     .rst_async_n(rst_n),
+    .rst_sync_n (crossing_reset_n),
     .reset_n    (reset_n)
   );
 
@@ -115,6 +118,7 @@ module cps_top
   ) u_preset (
     .clk        (pclk),
     .rst_async_n(presetn),
+    .rst_sync_n (crossing_preset_n),
     .reset_n    (preset_n)
   );
 
@@ -176,6 +180,7 @@ module cps_top
   // APB target and its compute-domain side
   cps_apb_target u_apb_target (
     .pclk            (pclk),
+    .crossing_reset_n(crossing_preset_n),
     .control_reset_n (preset_n[PRESET_CONTROL]),
     .response_reset_n(preset_n[PRESET_RESPONSE +: 2]),
     .register_reset_n(preset_n[PRESET_REGISTER]),
@@ -203,6 +208,7 @@ module cps_top
 
   cps_command u_command (
     .clk          (clk),
+    .crossing_reset_n(crossing_reset_n),
     .reset_n      (reset_n[RESET_COMMAND]),
     .xfer_req     (xfer_req),
     .xfer_table   (xfer_table),
