@@ -4,10 +4,25 @@
 set period 833.0
 set least_pct 70.0
 
-# Registers are named <unit>_s<N>_<signal>. The capture and output registers sit at the tile's pins and take their
-# budget from the port delays, so only the arithmetic units are held to the share.
+# Pipeline registers are named <unit>_s<N>_<signal>. The capture and output registers sit at the tile's pins and
+# take their budget from the port delays, so only the arithmetic units are held to the share.
 set arithmetic_units {fmul fadd rcp pln srch edge mean pos drv}
 set port_units {cap out}
+
+# Arithmetic stages whose registers break the naming rule, by the leaf name's stem: the edge unit's origin
+# accumulator and its two step registers (the shifted coefficient, and the subtraction down - right)
+set named_stages {edge_origin edge_hold_right edge_hold_diagonal}
+
+# Registers of the arithmetic units that are not pipeline stages: coefficients and operands held from the capture
+# or from a stage by a plain load, a delay line of the perspective unit, and selects and load enables decoded from the
+# rate and the beat. They are measured and shown, but not held to the share. The tile's own beat counter is listed
+# here too. Any other register fails the check, so that no stage goes unmeasured.
+set held_stems {edge_hold mean_hold_height_log mean_hold_width_log mean_hold_x mean_hold_y pos_hold_planes_n
+                pos_hold_reciprocal_n srch_hold_coverage_n srch_hold_row_n pos_line}
+set control_stems {edge_select_down edge_select_right mean_select_down mean_select_right pos_select_held
+                   pos_select_multiply pos_select_p1 pos_select_q pos_select_second srch_select_coverage
+                   srch_select_entry srch_select_half srch_select_limit srch_select_x0 srch_select_x1 srch_select_y0
+                   srch_select_y1 srch_load_decode drv_select_later load master ctl_stage ctl_wake}
 
 set input $::env(INPUT)
 set platform $::env(PLATFORM_DIR)
@@ -72,31 +87,52 @@ if {abs($clock_period - $period) > 0.5} {
     exit 1
 }
 
-# stage of each register's data input
+# group of each register's data input: a stage held to the share, or a group that is only shown
 set stage_pins {}
-set unknown {}
+set shown_pins {}
+set unplaced {}
+set stage_worst [dict create]
+set group_of [dict create]
+set held_to_share [dict create]
 foreach pin [all_registers -data_pins] {
     if {[get_property $pin name] ne "D"} {
         continue
     }
     set register [get_full_name [get_property $pin instance]]
     set leaf [lindex [split $register .] end]
-    if {![regexp {^([a-z]+)_s([0-9]+)_} $leaf -> unit number]} {
+    regexp {^[A-Za-z0-9_]+} $leaf stem
+    if {[regexp {^([a-z]+)_s([0-9]+)_} $leaf -> unit number]} {
+        if {$unit in $port_units} {
+            continue
+        }
+        if {$unit ni $arithmetic_units} {
+            lappend unplaced $register
+            continue
+        }
+        set group ${unit}_s$number
+        lappend stage_pins $pin
+        dict set held_to_share $group 1
+    } elseif {$stem in $named_stages} {
+        set group $stem
+        lappend stage_pins $pin
+        dict set held_to_share $group 1
+    } elseif {$stem in $held_stems || $stem in $control_stems} {
+        set group $stem
+        lappend shown_pins $pin
+    } elseif {[regexp {^([a-z]+)_} $stem -> unit] && $unit in $port_units} {
+        continue
+    } else {
+        lappend unplaced $register
         continue
     }
-    if {$unit in $port_units} {
-        continue
+    dict set group_of $register $group
+    if {![dict exists $stage_worst $group]} {
+        dict set stage_worst $group {}
     }
-    if {$unit ni $arithmetic_units} {
-        lappend unknown $register
-        continue
-    }
-    lappend stage_pins $pin
-    dict set stage_worst ${unit}_s$number {}
 }
 
-if {[llength $unknown] > 0} {
-    puts "registers of no known unit: [llength $unknown], such as [lindex $unknown 0]"
+if {[llength $unplaced] > 0} {
+    puts "registers in no stage and no listed group: [llength $unplaced], such as [lrange $unplaced 0 4]"
     puts "FAIL stages unmeasured"
     exit 1
 }
@@ -105,44 +141,59 @@ if {[llength $stage_pins] == 0} {
     puts "FAIL stages unmeasured"
     exit 1
 }
+puts "registers: [llength $stage_pins] in stages, [llength $shown_pins] held or control, shown only"
 
 # The clock is ideal here, so neither latency nor skew counts: the arrival at D is the stage's own delay.
 unset_propagated_clock [all_clocks]
-set ends [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to $stage_pins \
-    -group_path_count [expr {2 * [llength $stage_pins]}] -endpoint_path_count 1]
+set end_pins [concat $stage_pins $shown_pins]
+set ends [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to $end_pins \
+    -group_path_count [expr {2 * [llength $end_pins]}] -endpoint_path_count 1]
 foreach end $ends {
     set delay [get_property $end arrival]
     set register [get_full_name [get_property [get_property $end endpoint] instance]]
-    regexp {^([a-z]+)_s([0-9]+)_} [lindex [split $register .] end] -> unit number
-    set stage ${unit}_s$number
+    set stage [dict get $group_of $register]
     set worst [dict get $stage_worst $stage]
     if {$worst eq "" || $delay > [lindex $worst 0]} {
         dict set stage_worst $stage [list $delay $register [get_full_name [get_property $end startpoint]]]
     }
 }
 
-# stages by unit and number
-set stages [lsort -dictionary [dict keys $stage_worst]]
+# stages by unit and number, then the groups that are only shown
+set groups [lsort -dictionary [dict keys $stage_worst]]
+set stages [lsort -dictionary [dict keys $held_to_share]]
 
 set least ""
 set short 0
 foreach stage $stages {
     set worst [dict get $stage_worst $stage]
     if {$worst eq ""} {
-        puts [format "stage %-8s no register-to-register path" $stage]
+        puts [format "stage %-18s no register-to-register path" $stage]
         set least 0.0
         incr short
         continue
     }
     lassign $worst delay register start
     set share [expr {100.0 * $delay / $period}]
-    puts [format "stage %-8s %6.1f ps %5.1f%%  %s from %s" $stage $delay $share $register $start]
+    puts [format "stage %-18s %6.1f ps %5.1f%%  %s from %s" $stage $delay $share $register $start]
     if {$least eq "" || $share < $least} {
         set least $share
     }
     if {$share < $least_pct} {
         incr short
     }
+}
+foreach group $groups {
+    if {[dict exists $held_to_share $group]} {
+        continue
+    }
+    set worst [dict get $stage_worst $group]
+    if {$worst eq ""} {
+        puts [format "shown %-18s no register-to-register path" $group]
+        continue
+    }
+    lassign $worst delay register start
+    puts [format "shown %-18s %6.1f ps %5.1f%%  %s from %s" $group $delay [expr {100.0 * $delay / $period}] \
+        $register $start]
 }
 puts "arithmetic stages [llength $stages] (units: $arithmetic_units), under [format %.0f $least_pct]%: $short"
 

@@ -37,6 +37,14 @@ INPUT=$cases/fanout_case.v TOP=fanout_case \
 INPUT=$cases/stages_case.v TOP=stages_case SDC=$cases/stages_case.sdc \
   expect_failure stages '^FAIL stages [0-9.]+%$' "${router[@]}" signoff/scripts/check_stages.tcl
 
+# stages: a register of the edge unit that is in no stage and no listed group
+INPUT=$cases/stages_unplaced_case.v TOP=stages_unplaced_case SDC=$cases/stages_case.sdc \
+  expect_failure stages_unplaced '^FAIL stages unmeasured$' "${router[@]}" signoff/scripts/check_stages.tcl
+if ! grep -q '^registers in no stage and no listed group: 1, such as edge_total$' "$build/stages_unplaced.log"; then
+  echo "not ok  stages_unplaced: the register edge_total was not named"
+  failures=$((failures + 1))
+fi
+
 # threshold voltage: two SLVT cells of three
 INPUT=$cases/vt_case.v TOP=vt_case \
   expect_failure slvt '^FAIL slvt 66\.67%$' "${router[@]}" signoff/scripts/check_vt.tcl
