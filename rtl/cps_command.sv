@@ -2,9 +2,10 @@
 // The APB target raises xfer_req with its data held. This side synchronizes the request, captures the held data,
 // carries out the transfer, raises xfer_ack and drops it again after xfer_req falls. A table command holds off one
 // quad (table_take) and uses the SRAM cycle that this frees. After a reset the domain raises bank_request and stays
-// not ready, so quad_ready and prim_ready stay low, until a bank transfer has brought the bank from CTRL. The flops
-// that the APB domain reads are cleared as soon as rst_n asserts (crossing_reset_n), so that domain never acts on
-// values that this domain's reset has not yet cleared, even at power-up or with clk stopped.
+// not ready, so quad_ready and prim_ready stay low, until a bank transfer has brought the bank from CTRL. The APB
+// domain reads copies of the acknowledge, the readiness and the bank that are cleared as soon as rst_n asserts
+// (crossing_reset_n), so it never acts on values that this domain's reset has not yet cleared, even at power-up or
+// with clk stopped. Nothing in this domain reads the copies, since their clear falls at any time in the cycle.
 module cps_command
   import cps_pkg::*;
   import cps_top_pkg::*;
@@ -23,8 +24,10 @@ module cps_command
   output logic                        xfer_ack,
 
   output logic                        compute_ready,
-  output logic                        bank_request,
   output logic                        bank_active,
+  output logic                        crossing_ready,
+  output logic                        crossing_bank,
+  output logic                        bank_request,
 
   output logic                        table_take,
   output logic                        table_slot,
@@ -37,6 +40,8 @@ module cps_command
 );
 
   logic                 xfer_req_sync;
+  logic                 acknowledged;
+  logic                 acknowledge_next;
   logic                 request_open;
   logic                 command_busy;
   logic                 command_refused;
@@ -56,7 +61,7 @@ module cps_command
     .data_out(xfer_req_sync)
   );
 
-  assign request_open = xfer_req_sync & !xfer_ack & !command_busy;
+  assign request_open = xfer_req_sync & !acknowledged & !command_busy;
   assign bank_take = command_start & !command_table;
   assign table_take = command_start & command_table & compute_ready;
 
@@ -86,36 +91,55 @@ module cps_command
   end
 
   // Bank select copy and readiness
-  always_ff @(posedge clk or negedge crossing_reset_n) begin
-    if (!crossing_reset_n) begin
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       compute_ready <= 1'b0;
-      bank_request <= 1'b0;
       bank_active <= 1'b0;
-    end else if (!reset_n) begin
-      compute_ready <= 1'b0;
-      bank_request <= 1'b0;
-      bank_active <= 1'b0;
-    end else begin
-      bank_request <= !compute_ready & !bank_take;
-      if (bank_take) begin
-        compute_ready <= 1'b1;
-        bank_active <= command_bank;
-      end
+    end else if (bank_take) begin
+      compute_ready <= 1'b1;
+      bank_active <= command_bank;
     end
   end
 
   // Steps: request seen at A, data captured at A+1, quad held off at A+2, SRAM cycle from A+3 to A+4, read data
-  // held and xfer_ack raised at A+5. A table command that finds the domain not ready is refused: it is not
+  // held and the acknowledge raised at A+5. A table command that finds the domain not ready is refused: it is not
   // acknowledged, and the APB target withdraws it.
+  always_comb begin
+    acknowledge_next = acknowledged;
+    if (bank_take | command_finish) begin
+      acknowledge_next = 1'b1;
+    end else if (!xfer_req_sync & !command_busy) begin
+      acknowledge_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      acknowledged <= 1'b0;
+    end else begin
+      acknowledged <= acknowledge_next;
+    end
+  end
+
+  // Copies for the APB domain
   always_ff @(posedge clk or negedge crossing_reset_n) begin
     if (!crossing_reset_n) begin
       xfer_ack <= 1'b0;
+      crossing_ready <= 1'b0;
+      crossing_bank <= 1'b0;
+      bank_request <= 1'b0;
     end else if (!reset_n) begin
       xfer_ack <= 1'b0;
-    end else if (bank_take | command_finish) begin
-      xfer_ack <= 1'b1;
-    end else if (!xfer_req_sync & !command_busy) begin
-      xfer_ack <= 1'b0;
+      crossing_ready <= 1'b0;
+      crossing_bank <= 1'b0;
+      bank_request <= 1'b0;
+    end else begin
+      xfer_ack <= acknowledge_next;
+      bank_request <= !compute_ready & !bank_take;
+      if (bank_take) begin
+        crossing_ready <= 1'b1;
+        crossing_bank <= command_bank;
+      end
     end
   end
 

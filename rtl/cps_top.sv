@@ -62,6 +62,8 @@ module cps_top
   logic [PRESET_COPIES-1:0]     preset_n;
   logic                         crossing_reset_n;
   logic                         crossing_preset_n;
+  logic                         crossing_ready;
+  logic                         crossing_bank;
 
   logic [QUAD_BITS-1:0]         ing_quad;
   logic                         ing_quad_valid;
@@ -200,9 +202,9 @@ module cps_top
     .xfer_part       (xfer_part),
     .table_data      (table_data),
     .xfer_ack        (xfer_ack),
-    .compute_ready   (compute_ready),
+    .compute_ready   (crossing_ready),
     .bank_request    (bank_request),
-    .bank_active     (bank_active),
+    .bank_active     (crossing_bank),
     .table_read_data (table_read_data)
   );
 
@@ -219,8 +221,10 @@ module cps_top
     .table_data   (table_data),
     .xfer_ack     (xfer_ack),
     .compute_ready(compute_ready),
-    .bank_request (bank_request),
     .bank_active  (bank_active),
+    .crossing_ready(crossing_ready),
+    .crossing_bank(crossing_bank),
+    .bank_request (bank_request),
     .table_take   (table_take),
     .table_slot   (table_slot),
     .table_enable (table_enable),

@@ -94,7 +94,7 @@ reason = "acknowledge level into pclk; held until the request falls"
 # compute-domain status seen from APB
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_command.compute_ready"]
+from = ["u_command.crossing_ready"]
 to = ["u_apb_target.u_ready_sync.stage1"]
 reason = "level that the clk domain is out of reset and has taken the bank select"
 
@@ -106,7 +106,7 @@ reason = "level asking for the bank select after a clk reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_command.bank_active"]
+from = ["u_command.crossing_bank"]
 to = ["u_apb_target.u_bank_sync.stage1"]
 reason = "the bank in use by the clk domain, a level that changes only at a bank switch"
 
