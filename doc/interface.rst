@@ -27,7 +27,7 @@ prim_index           in    8     clk     index to write
 prim_record          in    512   clk     record
 res_valid            out   1     clk     registered; a result is presented for exactly one cycle
 res_data             out   448   clk     registered; all zeros when res_valid is low
-pclk                 in    1             APB clock, 5.0 ns, asynchronous to clk
+pclk                 in    1             APB clock, any period of 5.0 ns or more, asynchronous to clk
 presetn              in    1     async   APB-domain reset, active low, asserted asynchronously
 apb_psel             in    1     pclk    APB select
 apb_penable          in    1     pclk    APB enable
@@ -53,6 +53,8 @@ is a register output. It is low:
 - in the cycle after an accepted record;
 - in one cycle for each APB table command (commit or read).
 
+An offer may be withdrawn before it is accepted.
+
 The result of every accepted quad appears on ``res_data`` with ``res_valid`` high exactly ``L`` cycles later: if the
 quad is accepted at edge ``E0``, ``res_valid`` is high after edge ``E0+L``. ``L`` is the same for every quad. Results
 leave in acceptance order. The sustained throughput is one quad a cycle, less one cycle for each record written and
@@ -63,7 +65,8 @@ Primitive records
 
 A record is accepted at every rising edge of ``clk`` with ``prim_valid`` and ``prim_ready`` high. ``prim_ready`` is
 a register output, low while the compute domain is not ready and in the cycle after an accepted record, so at most one
-record is accepted every two cycles. Each accepted record costs one quad slot, the cycle after it.
+record is accepted every two cycles. Each accepted record costs one quad slot, the cycle after it. An offer may be
+withdrawn before it is accepted.
 
 Outcome when a record and quads meet on one index:
 
@@ -106,18 +109,21 @@ address   register      access contents
 4i
 ========= ============= ====== ===========================================================================
 
-- A write to CTRL completes when the compute domain has taken the new bank, after a few ``pclk`` cycles. While the
-  compute domain is not ready it completes at once. Quads accepted after it completes read the new bank, quads
+- A write to CTRL completes when the compute domain has taken the new bank, after at most 7 wait states at the rated
+  clocks, or 12 while the compute domain reloads its bank after ``rst_n``. While the compute domain is not ready it
+  completes at once. Quads accepted after it completes read the new bank, quads
   accepted before it started read the old one, and in between the switch happens once, at one quad: every quad after
   the first that reads the new bank also reads it.
-- A write to TABLE_CMD completes when the command has been done in the compute domain. Quads accepted after it
+- A write to TABLE_CMD completes when the command has been done in the compute domain, after at most 8 wait states
+  at the rated clocks, or 12 while the compute domain reloads its bank after ``rst_n``. Quads accepted after it
   completes see the new part, those accepted before it started see the old one, and each quad in between sees
-  either, whole. A read leaves the part in TABLE_DATA.
+  either, whole. A read leaves the part in TABLE_DATA. After a read command that ends with ``apb_pslverr``, or that
+  ``presetn`` cuts off, TABLE_DATA holds either its staging or the part.
 - Bits that the table does not name read as zero. TABLE_CMD compares the whole 32-bit word, so 0x101 is an error.
 - A TABLE_CMD write with a value other than 1 or 2 completes with ``apb_pslverr`` and does nothing.
 - A TABLE_CMD write while the compute domain is not ready completes with ``apb_pslverr`` and does nothing. If
-  ``rst_n`` asserts while a command is in progress, the access completes with ``apb_pslverr`` and the part holds
-  either its old contents or the staged data.
+  ``rst_n`` asserts while a command is in progress, the access completes either without error, and the command has
+  been done, or with ``apb_pslverr``, and the part then holds either its old contents or the staged data.
 - A write to STATUS, and any access to an address not in the table, completes with ``apb_pslverr``. Writes then
   change nothing and reads return zero.
 - Table commands to the active bank are allowed. Software normally rewrites the other bank and then switches.
@@ -127,7 +133,8 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously to its own clock inside the block. ``rst_n`` must
 stay low for at least 8 ``clk`` cycles and ``presetn`` for at least 2 ``pclk`` cycles. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. At power-up both resets must be asserted, and ``presetn`` must be low before
+``rst_n`` is released. Neither domain then acts on the other's power-up state, even while one clock is still stopped.
 
 ``rst_n`` alone (compute domain):
 
@@ -137,17 +144,28 @@ while the logic behind it is in reset.
   Every other quad in flight is dropped, and no result appears for it.
 - Records already accepted are written. The primitive buffer and the tables keep their contents.
 - After release, the compute domain reloads the bank select from CTRL before ``quad_ready`` rises. So a compute-domain
-  reset never moves quads to a bank that software is rewriting.
+  reset never moves quads to a bank that software is rewriting. At the rated clocks ``quad_ready`` rises within 5
+  ``pclk`` cycles of the later of ``rst_n``'s release and the end of the APB domain's recovery, or within 6 if an APB
+  access starts in those cycles.
 - APB accesses that need the compute domain end as the APB section says. CTRL can still be written.
 - If the compute domain leaves reset while the APB domain is still in reset or recovery, ``quad_ready`` stays low
   until the APB domain has recovered and sent its bank, which is then 0, because both domains were reset.
+- ``pclk`` must run for the compute domain to recover, because the bank comes from CTRL. ``pclk`` may stop while no
+  APB access is in progress; quads are not affected.
 
 ``presetn`` alone (APB domain):
 
-- ``apb_pready`` is low and ``apb_prdata`` and ``apb_pslverr`` are zero during the reset and for a short recovery
-  after it (at most 16 ``pclk`` cycles), and an access started then waits.
+- The reset reaches the logic within 3 ``pclk`` cycles of ``presetn`` falling. An access that completes in those
+  cycles completes as if there were no reset, and the reset then acts. A write that ``presetn`` cuts off may or may
+  not take effect.
+- From then on ``apb_pready`` is low and ``apb_prdata`` and ``apb_pslverr`` are zero during the reset and for a short
+  recovery after it (at most 16 ``pclk`` cycles), and an access started then waits.
+- An access that is still in its access phase when the reset reaches the logic is not carried out after the
+  recovery. It completes with ``apb_pslverr`` and changes nothing more.
 - In the recovery CTRL.BANK is reloaded from the compute domain's copy, if the compute domain is ready. Only when
   both domains have been reset does BANK start at 0.
+- When one domain's reset falls while the other domain is still recovering from its own, the bank is either 0 or the
+  bank from before, and CTRL.BANK, STATUS.BANK_ACTIVE and the quads agree on it.
 - TABLE_ROW resets to 0. TABLE_DATA keeps its contents.
 - Quads are never affected. Quads in flight carry their table row, and the compute domain keeps its bank.
 - A command in progress is either done or dropped. The part then holds its old contents or the staged data.

@@ -260,7 +260,11 @@ cycles, and the perspective multiplier takes ``b1`` and ``b2`` in consecutive cy
 parameter. The RTL supports 32 and 64 and rejects any other value at elaboration. At 64 the search takes a whole
 coarse pixel in one cycle and stays idle in the next, so the schedule after it is the same.
 
-Every arithmetic pipeline register is named ``<unit>_s<N>_<signal>``. No pipeline register drives more than 24 sinks,
+Arithmetic pipeline registers are named ``<unit>_s<N>_<signal>``, except three groups of the edge unit:
+``edge_origin`` (E at the coarse pixel's origin, the accumulator), ``edge_hold_right`` (the step to the right) and
+``edge_hold_diagonal`` (the step down and back, ``down - right``). The own stage check measures these as stages of
+their own, lists the unit's hold, select and load registers by name, and fails on any other register that it cannot
+place. No pipeline register drives more than 24 sinks,
 counted through buffers and inverters. Registers that feed whole multiplier or search trees (plane coefficients, the
 captured coverage and table entries, the search's select lines, the reciprocal's fraction and remainder) are therefore
 held in several copies in the RTL, each feeding its share of the tree. The reciprocal's table index reaches its two
@@ -483,15 +487,19 @@ Clocks, resets and modes
 clock     port      period       domain
 ========= ========= ============ =============================================
 clk       clk       0.833 ns     quads, tables, tiles, results
-pclk      pclk      5.0 ns       APB, asynchronous to clk
+pclk      pclk      5.0 ns       APB, any period of 5.0 ns or more, asynchronous to clk
 ========= ========= ============ =============================================
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 high. The design has full scan, and no chain mixes clocks. ASAP7's scan flops have no asynchronous reset, so
-datapath registers have no reset and control registers use a synchronous reset. Only the synchronizers use
-asynchronous reset flops. Each synchronizer's output passes through two plain flops on the same clock, and every
-synchronous reset and clock-gate enable is taken from the second, so that both assertion and release of a reset are
-timed.
+datapath registers have no reset and control registers use a synchronous reset. Asynchronous reset flops are used
+only in the two reset synchronizers and in the five flops that drive the crossing (``xfer_req`` on the APB side, and
+``xfer_ack``, ``crossing_ready``, ``crossing_bank`` and ``bank_request`` on the compute side). These nine are the only
+flops outside the scan chains. The five crossing flops are cleared by their own domain's synchronizer as soon as its
+reset asserts, so that the other domain never sees their power-up state, even with this domain's clock stopped.
+No other flop of their own domain reads them. Each synchronizer's output passes through two plain flops on the same clock,
+and every synchronous reset and clock-gate enable is taken from the second, so that both assertion and release of a
+reset are timed.
 
 ``rst_n`` resets the ``clk`` domain alone and ``presetn`` the ``pclk`` domain alone. What each does at the ports is
 in the interface document. The table bank select has its master copy in the APB registers and a copy in the ``clk``
