@@ -6,7 +6,7 @@ CI_DIR = $(BUILD_DIR)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # in this order, up to the first that fails
-CI_STEPS := model cases unit-fp function-tile function-top place-tile check-floorplan-tile equivalence-tile \
+CI_STEPS := model cases unit-fp function-tile function-top crossing place-tile check-floorplan-tile equivalence-tile \
 	early-tile early-top $(if $(wildcard tests/unit/test_checks.sh),own-checks)
 
 # Each step runs in a make of its own with its output in CI_DIR/logs, and only its verdict and time are printed.
@@ -51,6 +51,11 @@ ci-function-tile:
 
 ci-function-top:
 	signoff run signoff/cps_top.toml -j 12 --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff/cps_top.function
+
+# resets in the clk/pclk crossing, and the APB wait and recovery bounds
+ci-crossing:
+	$(MAKE) --no-print-directory -f tools/crossing.mk crossing
+	$(MAKE) --no-print-directory -f tools/bounds.mk bounds
 
 # tile through global placement, its floorplan and scan targets, and its equivalence with the RTL
 ci-place-tile: place-tile

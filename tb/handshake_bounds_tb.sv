@@ -875,6 +875,9 @@ module handshake_bounds_tb;
     check_bound("recovery_rst_alone", "recovery_rst_alone_ns", recovery_bound_pclk * PCLK_PERIOD_PS / 1000.0);
     check_bound("recovery_rst_last", "recovery_rst_last_ns", recovery_bound_pclk * PCLK_PERIOD_PS / 1000.0);
     check_bound("recovery_preset_last", "recovery_preset_last_ns", recovery_bound_pclk * PCLK_PERIOD_PS / 1000.0);
+    // An access decoded at the edge where the reload would start holds it back by one pclk edge
+    check_bound("reload_access_recovery", "reload_access_recovery_ns",
+                (recovery_bound_pclk + 1.0) * PCLK_PERIOD_PS / 1000.0);
     verdict("recovery_order", early_quad_ready == 0,
             $sformatf("quad_ready rose before the later release event %0d times", early_quad_ready));
     check_bound("preset_quad_ready", "preset_quad_ready_low_cycles", 0);
