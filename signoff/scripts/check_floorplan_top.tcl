@@ -9,7 +9,11 @@ set south_pins {res_*}
 set west_pins {apb_* pclk presetn scan_* test_mode}
 set middle_pins {clk rst_n}
 set middle_reach 5.0
-set synchronizer_flops {DFFASRHQN*}
+# ASAP7's flops with an asynchronous reset have no scan twin, so these stay out of the chains: the two reset
+# synchronizers, and the crossing's flops that their domain's reset clears at once
+set asynchronous_flops {DFFASRHQN*}
+set unscanned_names {u_reset.u_sync.* u_preset.u_sync.* u_apb_target.xfer_req* u_command.xfer_ack*
+                     u_command.crossing_ready* u_command.crossing_bank* u_command.bank_request*}
 
 set failures 0
 
@@ -351,18 +355,23 @@ foreach inst $tiles {
 }
 check [expr {[llength $open] == 0}] "M1 to M6 closed over every tile[listed $open]"
 
-# scan: every flop a scan flop but the synchronizers
+# scan: every flop a scan flop but the listed asynchronous ones
 set scan 0
+set unscanned 0
 set plain_flops {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
+    set name [plain [$inst getName]]
     if {[string match SDF* $master]} {
         incr scan
-    } elseif {[string match DFF* $master] && ![matches $master $synchronizer_flops]} {
-        lappend plain_flops [plain [$inst getName]]
+    } elseif {[matches $master $asynchronous_flops] && [matches $name $unscanned_names]} {
+        incr unscanned
+    } elseif {[string match DFF* $master]} {
+        lappend plain_flops $name
     }
 }
-check [expr {$scan > 0 && [llength $plain_flops] == 0}] "$scan scan flops, [llength $plain_flops] flops without scan[listed $plain_flops]"
+check [expr {$scan > 0 && [llength $plain_flops] == 0}] \
+    "$scan scan flops, $unscanned listed asynchronous flops, [llength $plain_flops] other flops without scan[listed $plain_flops]"
 
 # Chains: each scan input through its flops to the chain's end, a tile's first chain or a scan output, across the
 # buffers that repair put on the links. A synchronizer's first stage is followed at once by its second, and no chain
