@@ -82,3 +82,17 @@ top-12                         the record row in runs/signoff.csv
 handoff-04 (and handoff-03)    the models against the routed netlists
 eco-takeout-01                 the ECO's take-out step
 ============================== =========================================================
+
+Faults found after the release
+------------------------------
+
+These are in release 1.0 and are mended on main, where the top is laid out again. Release 1.1 does not exist yet.
+
+- A TABLE_CMD write that the APB master holds open through ``presetn`` is done a second time after the recovery,
+  against the reset TABLE_ROW: a commit overwrites row 0 part 0, and a read loads it into TABLE_DATA. Mended in
+  commit 6807e49.
+- At power-up the compute domain can take the APB side's unreset request as a bank transfer before ``presetn`` has
+  cleared it: ``quad_ready`` rises with ``presetn`` low, and the bank after both resets can be 1. Mended in commits
+  6807e49 and 59d4b3b.
+- The own stage check never measured three register groups of the edge unit. Measured now, ``edge_hold_right`` fills
+  41.2% of the period, under the 70% target (run tile-10). The tile is unchanged.
