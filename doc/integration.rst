@@ -102,7 +102,8 @@ cps_tile  231 - 254 ps      145 - 159 ps
 ========= ================= =================
 
 ``rst_n`` and ``presetn`` may be asserted at any time, asynchronously. Each must be held for the number of cycles
-that the interface document gives.
+that the interface document gives. At power-up both must be asserted, and ``presetn`` must be low before ``rst_n`` is
+released. ``pclk`` may run at any period of 5.0 ns or more.
 
 Port budgets
 ~~~~~~~~~~~~
