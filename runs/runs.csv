@@ -32,3 +32,6 @@ clean-01-tile,cps_tile,signoff-release,2.9,0,9.0,,0,7787,ad8fab4,make clean-sign
 clean-01-top,cps_top,signoff-release,12.3,0,2.1,,0,8631,ad8fab4,same run: top rebuilt byte-identical to top-13's layout (ECO of 9275e27); SIGNOFF PASS 31 under the release bars; port skew 31.6 ps; TT edge 43.7 ps; IR 0.489/0.480%; 131.9 mW
 clean-01-own,both,own-checks,9.6,,3.0,,,,ad8fab4,same run: own checks 10 passed; the make target exited 1 after all five parts passed (its part count under pipefail; fixed after)
 handoff-04,both,handoff,,,,,,,ad8fab4,make handoff handoff-check in clean-01's clone: 2 passed; models as handoff-03; files equal but GDS time stamps
+tile-10,cps_tile,signoff,2.9,0,9.0,,0,7787,9d2c993,tile rebuilt from the released RTL byte-identical to clean-01; stage check on every register: 27 stages lowest 41.2% (edge_hold_right); SIGNOFF PASS 28 (plain run)
+top-14,cps_top,signoff,11.9,0,5.4,,0,8764,a994bc3,top laid out again on the mended crossing RTL (flow ECO +10.7/+5.4 ps; SLVT 10.5%); SIGNOFF PASS 30 with --record; port skew 29.8 ps; TT edge 32.1 ps; IR 0.74%; 133.4 mW
+own-14,both,own-checks,9.6,,5.4,,,,a994bc3,make own-checks on tile-10 and top-14: 9 passed; stages fail at 41.2%; flat +9.6 ps setup SS and +5.4 ps hold FF; SLVT tile 8.69% top 10.48%

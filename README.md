@@ -7,89 +7,94 @@ primitive's 1/w and barycentric planes there in FP32, divides by 1/w and returns
 their coarse derivatives to the shader dispatcher, a fixed 34 cycles later. It is built on ASAP7 at 1.2 GHz as eight
 hardened tiles (`cps_tile`) and a top level (`cps_top`) with eight SRAMs.
 
-![routed cps_top, 1,111.1 x 232.7 um: eight tiles in a row, the SRAMs, feeder and collector in the center, the broadcast buses in the north strip and the result chains in the south strip (layout of the ECO of commit 9275e27, signed off in run clean-01; picture made by flow/cps_top/picture.tcl)](doc/cps_top.png)
+![routed cps_top, 1,111.1 x 232.7 um: eight tiles in a row, the SRAMs, feeder and collector in the center, the broadcast buses in the north strip and the result chains in the south strip (layout of run top-14 on main; picture made by flow/cps_top/picture.tcl)](doc/cps_top.png)
 
 The routed tile, 86.4 x 159.8 um (run tile-08, picture made by flow/cps_tile/picture.tcl), is in doc/cps_tile.png.
 
 ## Status
 
-Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. The figures below come
-from run clean-01: `make clean-signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit ad8fab4 with an empty build
-folder, which rebuilt both levels from the RTL, ran the sign-off command under the release bars at both levels and
-ran every own check (record in runs/clean-01-release.rst). Both layouts came out byte-identical to the ones judged
-before (the tile's eco.def of run tile-08, the top's of run top-13, the ECO of commit 9275e27). Records are in runs/.
+Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. Release 1.0 is commit
+ad8fab4 (doc/release.rst), signed off at both levels under the release bars in run clean-01. Main has moved on from
+it: the top's RTL mends two reset faults of the clk/pclk crossing (commits 6807e49 and 59d4b3b), and the top was laid
+out again from that RTL by the same flow and ECO scripts. The tile's RTL and layout are unchanged: rebuilt here, its
+eco.def is byte-identical to release 1.0's. Release 1.0 rebuilds from its own commit (`git checkout ad8fab4`, then
+`make signoff`). The figures below are of main at commit a994bc3, from runs tile-10, top-14 and own-14 (records in
+runs/).
 
-**The design is signed off, and released as 1.0 at commit ad8fab4** (doc/release.rst). In run clean-01 `cps_tile`
-has SIGNOFF PASS with 28 checks and `cps_top` SIGNOFF PASS with 31 checks, both under the release bars, and
-the own checks passed 10 of 10. The commits after ad8fab4 add records, documents and a test of the flow only.
+- `cps_tile`: SIGNOFF PASS, 28 checks (run tile-10, not under the release bars).
+- `cps_top`: SIGNOFF PASS, 30 checks (run top-14, with `--record`, not under the release bars).
+- Own checks: 9 of 10 pass. The stage check fails (see Open).
 
 Closed:
 
 - The specification, interface, design review, reference model and the ten-run bench. Coverage (tile 99.7% of lines
-  and 99.5% of branches), mutants and the bench run in CI at both levels. The RTL is frozen at ea2ca32.
-- Both outlines are sized for the cells that the routed designs hold (the specification's Floorplan section): tile
-  die 13,810.2 um2 (goal at most 14,000), top die 258,598 um2 (goal at most 262,000). Both floorplan checks pass on
-  the final layouts: tile 59.9%, top 52.0% (run clean-01).
-- `cps_tile`: SIGNOFF PASS under the release bars, 28 checks, every recorded figure within 2% of runs/signoff.csv
-  (run clean-01; before it tile-08 and tile-09).
-- `cps_top`: SIGNOFF PASS under the release bars, 31 checks, with the SRAMs as outline-only black boxes (run
-  clean-01). The clock misses of run top-12 are closed by the ECO of 9275e27.
-- Every own check passes in `make own-checks` (run clean-01): fan-out, stages, SLVT at both levels, both floorplans,
-  four-state reset, scan shift at both levels, flat timing (+9.6 ps setup at SS, +3.0 ps hold at FF).
-- `make handoff` writes each level's hand-off (GDS, LEF, Liberty at SS, TT and FF with named operating conditions,
-  netlists with and without supply pins, SPEF, each mode's SDC, manifest), and `make handoff-check` reads both back
-  and holds each model's port timing to its routed netlist's (runs handoff-01 to handoff-04; handoff-04 at the
-  release commit). The integration notes are in doc/integration.rst.
-- The floorplan stages of both levels stop on constraints that match nothing in either of the timer's forms
-  (flow/common/unmatched.tcl, with a bad case in tests/unit/test_checks.sh).
-- CI (`.ci/run` on a fresh clone with an empty HOME) passed 11 of 11 on 5940898 in 19 min 37 s, niced beside the
-  top's sign-off run.
+  and 99.5% of branches), mutants and the bench run in CI at both levels.
+- The reset faults of release 1.0 in the crossing. A table command that the APB master holds open through `presetn`
+  now completes with an error and is not done again, and neither domain acts on the other's power-up state. The
+  crossing bench (tb/crossing_tb.sv) holds a commit and a read open at 41 phases and powers up 16 random start states
+  with both clocks and with `pclk` stopped: 116 of 116 runs pass on main, and 88 of 116 fail on release 1.0's RTL.
+  The bounds bench holds the interface's wait and recovery bounds over 240 clock phases. Both run in CI.
+- The interface and specification state the design's behaviour at resets, in the crossing and at other `pclk` periods
+  (wait bounds, recovery time, power-up order, the bank when both resets fall close together).
+- The own stage check places every register of the tile in a stage or a listed group, or fails (bad case in
+  tests/unit/test_checks.sh). The edge unit's three groups that break the naming rule are now measured.
+- Both outlines are sized for the cells that the routed designs hold: tile die 13,810.2 um2 (goal at most 14,000),
+  top die 258,598 um2 (goal at most 262,000). Both floorplan checks pass: tile 59.9%, top 52.0% (run own-14).
+- `cps_tile`: SIGNOFF PASS, 28 checks (run tile-10; under the release bars in clean-01, same layout).
+- `cps_top`: SIGNOFF PASS, 30 checks, on the layout of the mended RTL, with the SRAMs as outline-only black boxes
+  (run top-14). runs/signoff.csv holds its figures.
+- Own checks other than stages pass (run own-14): fan-out 24, SLVT (tile 8.69%, top 10.48%), both floorplans and
+  scan targets, four-state reset, scan shift at both levels, flat timing (+9.6 ps setup at SS, +5.4 ps hold at FF).
+- `make handoff` and `make handoff-check` write and read back each level's hand-off (runs handoff-01 to handoff-04;
+  handoff-04 at the release commit). The integration notes are in doc/integration.rst.
+- CI (`.ci/run` on a fresh clone with an empty HOME): on a994bc3, every step passed (23.6 min of steps in all, niced beside the top's run; the first four in one run
+  and the rest step by step after it was stopped to spare memory).
 
 Open:
 
-- `make signoff` gave all five parts PASS in run clean-01, but the target then exited 1 on its own count of the parts
-  (a grep that finds nothing returned 1 under pipefail); the count is fixed in signoff.mk and was checked on passing
-  and failing part status files, not by another whole run.
-- The ECO's step that takes a collector delay buffer out again when its leaf ends more than 30 ps after the mean
-  has not acted in a flow run (no leaf went past it). `make test-eco-takeout` runs it on the final database with a
-  20 ps cap: it took out 5 buffers, put their registers back on the upstream leaves, and caught a bad take-out
-  (run eco-takeout-01); the routing of such a change is not exercised.
-- runs/signoff.csv holds the top's figures of run top-12 (the ECO of da9024b), which run clean-01's release bars
-  compared within 2%: setup there is +22.6 ps against +12.3 ps now (the bar is 2% of the period, 16.7 ps). The
-  file has not been recorded again on the released layout.
+- The own stage check fails on the routed tile: `edge_hold_right` fills 41.2% of the period, under the 70% target
+  (run tile-10). The register holds the edge's shifted coefficient, a select without an adder. The tile is kept as
+  released, since a fix changes its base layers; the miss is in signoff/pending under a key of the project's own.
+- The new top layout has had no run under the release bars, and no hand-off has been built from it. The hand-off
+  views and the integration notes' figures are of release 1.0's layout (runs clean-01, handoff-04).
+- The crossing bench's random power-ups start both reset synchronizers at 1, because the simulator draws a start
+  state without the clears that a synchronizer drawn at 0 would hold, and applies an asynchronous clear only at its
+  edge. The stopped-clock power-up of a synchronizer drawn at 0 is therefore not simulated as drawn.
+- `make signoff`'s count of its parts was fixed after run clean-01 and checked on status files, not by a whole run.
+- The ECO's step that takes a collector delay buffer out again has not acted in a flow run; `make test-eco-takeout`
+  acts it on the final database with a lower cap (run eco-takeout-01), without routing the change.
 - Every figure that involves the SRAMs rests on their typical-only view derated by 10%, and is an estimate.
-- The tile's rtl check rests on random cycles for 374 of 25,696 compare points, 35 bits of the second plane's
-  product registers listed under [[retimed]] because the check no longer pairs their names (run clean-01).
+- The tile's rtl check rests on random cycles for 374 of 25,696 compare points (35 product-register bits under
+  [[retimed]]).
 - Surviving mutants of the kinds that the verification document lists (changing no port value) are not killed by
   any test; each draw shows a few.
-- The GDS of each level differs from build to build in the library's and structures' time stamps only (compared
-  record by record between run clean-01 and the build of run top-13); their geometry is equal.
+- The GDS of each level differs from build to build in the library's and structures' time stamps only.
 
 ## Targets and results
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | 833 ps at SS with 5% OCV, setup and hold, both modes | tile: setup +2.9 ps at SS, hold +9.0 ps at FF | clean-01 |
-| | top: setup +12.3 ps at SS (east broadcast into tile 7), hold +2.1 ps at FF | clean-01 |
-| | flat across both levels: setup +9.6 ps at SS, hold +3.0 ps at FF (tiles as routed netlists) | clean-01 |
-| port skew at most 5% of the period | top 31.6 ps of 41.65; tile 7.1 ps | clean-01, tile-08 |
-| clock edge at most 60 ps at TT | top 43.7 ps | clean-01 |
-| setup uncertainty 25 ps, hold 8 ps; port budgets 375/333 ps, APB 2.0 ns | in the SDC of both modes; sign-off's sdc and constrained checks pass | clean-01 |
-| latency at most 37 cycles, constant | 34 cycles in every bench run | clean-01 |
-| throughput at least 0.99 | 1.00 | clean-01 (workload) |
-| tile utilization 60% | 59.9% of the routed tile's core | clean-01 (own check) |
-| top utilization 52% | 52.0% of the routed top's core | clean-01 (own check) |
-| outline: tile die at most 14,000 um2, top at most 262,000 um2, about 5:1 | tile 86.40 x 159.84 um (13,810.2 um2); top 1,111.10 x 232.74 um (258,598 um2), 4.8:1 | clean-01 |
-| channels between tiles at most 12 um | 4.32 um | clean-01 |
-| tile on M1 to M6, top on M1 to M7, M8 and M9 power only | met; sign-off's routing check passes at both levels | clean-01 |
-| SLVT at most 35% of cells | tile 8.69%; top 0.34% | clean-01 |
-| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.18% on VDD, 0.23% on VSS; top 0.49% on VDD, 0.48% on VSS (SRAMs at 3 mW each, an estimate) | tile-08, clean-01 |
-| every arithmetic stage at least 70% of the period (routed tile) | lowest 83.1% | clean-01 |
-| no pipeline register driving more than 24 sinks | 24 at most | clean-01 |
-| scan: every chain shifts end to end | tile 4 chains, top 9 chains through the tiles, all pass | clean-01 |
-| cells: tile about 47,000 (planned 28,000, corrected), top about 18,000 of its own | tile 46,526 synthesized, 51,259 placed; top 18,015 synthesized, about 47,500 after the ECO (flow count, fill and taps aside) | clean-01, tile-08, top-12 |
-| power on the sustained workload | tile 6.65 mW; top 131.9 mW (tiles and SRAMs included) | clean-01 |
-| models agree with the routed netlists (2 ps better, 15 ps worse at most) | at most 1.8 ps (tile) and 1.99 ps (top) better, 1.8 ps worse | handoff-03, handoff-04 |
+| | top: setup +11.9 ps at SS, hold +5.4 ps at FF | top-14 |
+| | flat across both levels: setup +9.6 ps at SS, hold +5.4 ps at FF (tiles as routed netlists) | own-14 |
+| port skew at most 5% of the period | top 29.8 ps of 41.65; tile 7.1 ps | top-14, tile-10 |
+| clock edge at most 60 ps at TT | top 32.1 ps | top-14 |
+| setup uncertainty 25 ps, hold 8 ps; port budgets 375/333 ps, APB 2.0 ns | in the SDC of both modes; sign-off's sdc and constrained checks pass | top-14, tile-10 |
+| latency at most 37 cycles, constant | 34 cycles in every bench run | top-14 |
+| throughput at least 0.99 | 1.00 | top-14 (workload) |
+| tile utilization 60% | 59.9% of the routed tile's core | own-14 |
+| top utilization 52% | 52.0% of the routed top's core | own-14 |
+| outline: tile die at most 14,000 um2, top at most 262,000 um2, about 5:1 | tile 86.40 x 159.84 um (13,810.2 um2); top 1,111.10 x 232.74 um (258,598 um2), 4.8:1 | tile-10, top-14 |
+| channels between tiles at most 12 um | 4.32 um | own-14 |
+| tile on M1 to M6, top on M1 to M7, M8 and M9 power only | met; sign-off's routing check passes at both levels | tile-10, top-14 |
+| SLVT at most 35% of cells | tile 8.69%; top 10.48% | own-14 |
+| static IR drop 2% per rail (tile 0.5%, top 1.5%) | tile 0.23% on the worse rail; top 0.74% on the worse rail (SRAMs at 3 mW each, an estimate) | tile-10, top-14 |
+| every arithmetic stage at least 70% of the period (routed tile) | **missed**: lowest 41.2% (edge_hold_right); every other stage 83.1% or more | tile-10 |
+| no pipeline register driving more than 24 sinks | 24 at most | own-14 |
+| scan: every chain shifts end to end | tile 4 chains, top 9 chains through the tiles, all pass | own-14 |
+| cells: tile about 47,000 (planned 28,000, corrected), top about 18,000 of its own | tile 46,526 synthesized, 51,259 placed; top 18,248 synthesized, 48,427 after the ECO (flow count, fill and taps aside) | tile-10, top-14 |
+| power on the sustained workload | tile 6.65 mW; top 133.4 mW (tiles and SRAMs included) | tile-10, top-14 |
+| models agree with the routed netlists (2 ps better, 15 ps worse at most) | at most 1.8 ps (tile) and 1.99 ps (top) better, 1.8 ps worse, on release 1.0's layout | handoff-03, handoff-04 |
 
 ## Layout of the repository
 
@@ -98,7 +103,7 @@ Open:
 | doc/ | specification (spec.rst), interface (interface.rst), design review, verification, integration notes |
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model and the generator of the bench's cases |
-| tb/ | self-checking top-level bench, four-state reset bench, simulation models of the SRAMs and the clock-gate cell |
+| tb/ | self-checking top-level bench, four-state reset bench, crossing and bounds benches, simulation models of the SRAMs and the clock-gate cell |
 | tests/ | generated cases (tests/cases/) and unit benches and checks (tests/unit/) |
 | constraints/ | SDC of each level in the func and shift modes |
 | flow/ | the Tcl flow of each level (setup, floorplan, power grid, placement, clock tree, routing, ECO, views) and the hand-off |
@@ -128,7 +133,7 @@ Yosys, KLayout) with the ASAP7 platform under `$FLOW_HOME`, Python 3.11 with pyt
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 `make ci` runs, in order: the model's self-checks, the regeneration of the cases (byte-identical), the FP32 unit bench,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement (it stops on an
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossing and bounds benches, the tile's flow through placement (it stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply), the floorplan
 and scan check of the placed tile, the equivalence of that netlist with the RTL, `signoff run --early` at both levels,
 and the bad cases that each own check must fail. Its last line counts the steps passed and failed.
