@@ -145,8 +145,8 @@ while the logic behind it is in reset. At power-up both resets must be asserted,
 - Records already accepted are written. The primitive buffer and the tables keep their contents.
 - After release, the compute domain reloads the bank select from CTRL before ``quad_ready`` rises. So a compute-domain
   reset never moves quads to a bank that software is rewriting. At the rated clocks ``quad_ready`` rises within 5
-  ``pclk`` cycles of the later of ``rst_n``'s release and the end of the APB domain's recovery, or within 6 if an APB
-  access starts in those cycles.
+  ``pclk`` cycles of the later of ``rst_n``'s release and the end of the APB domain's recovery, within 6 if an APB
+  access starts in those cycles, or within 8 if ``rst_n`` met a CTRL or TABLE_CMD access in progress.
 - APB accesses that need the compute domain end as the APB section says. CTRL can still be written.
 - If the compute domain leaves reset while the APB domain is still in reset or recovery, ``quad_ready`` stays low
   until the APB domain has recovered and sent its bank, which is then 0, because both domains were reset.
@@ -160,8 +160,10 @@ while the logic behind it is in reset. At power-up both resets must be asserted,
   not take effect.
 - From then on ``apb_pready`` is low and ``apb_prdata`` and ``apb_pslverr`` are zero during the reset and for a short
   recovery after it (at most 16 ``pclk`` cycles), and an access started then waits.
-- An access that is still in its access phase when the reset reaches the logic is not carried out after the
-  recovery. It completes with ``apb_pslverr`` and changes nothing more.
+- An access that started outside a reset and its recovery, and is still in its access phase when the reset reaches
+  the logic, is not carried out after the recovery. It completes with ``apb_pslverr`` and changes nothing more. An
+  access that started during an earlier reset or its recovery, and still waits for it, waits on and is carried out
+  after the new recovery.
 - In the recovery CTRL.BANK is reloaded from the compute domain's copy, if the compute domain is ready. Only when
   both domains have been reset does BANK start at 0.
 - When one domain's reset falls while the other domain is still recovering from its own, the bank is either 0 or the

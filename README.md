@@ -14,49 +14,46 @@ The routed tile, 86.4 x 159.8 um (run tile-08, picture made by flow/cps_tile/pic
 ## Status
 
 Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. Release 1.0 is commit
-ad8fab4 (doc/release.rst), signed off at both levels under the release bars in run clean-01. Main has moved on from
-it: the top's RTL mends two reset faults of the clk/pclk crossing (commits 6807e49 and 59d4b3b), and the top was laid
-out again from that RTL by the same flow and ECO scripts. The tile's RTL and layout are unchanged: rebuilt here, its
-eco.def is byte-identical to release 1.0's. Release 1.0 rebuilds from its own commit (`git checkout ad8fab4`, then
-`make signoff`). The figures below are of main at commit a994bc3, from runs tile-10, top-14 and own-14 (records in
-runs/).
-
-- `cps_tile`: SIGNOFF PASS, 28 checks (run tile-10, not under the release bars).
-- `cps_top`: SIGNOFF PASS, 30 checks (run top-14, with `--record`, not under the release bars).
-- Own checks: 9 of 10 pass. The stage check fails (see Open).
+ad8fab4 (doc/release.rst), signed off at both levels under the release bars in run clean-01; it rebuilds from its own
+commit (`git checkout ad8fab4`, then `make signoff`). On main the top's RTL differs from release 1.0 in the clk/pclk
+crossing's resets, and the top is laid out from it by the same flow and ECO scripts. The tile's RTL and layout are
+release 1.0's. The figures below come from runs tile-10, top-14 and own-14 on commit a994bc3 (records in runs/);
+RTL, constraints and flow are the same at the head of main.
 
 Closed:
 
+- `cps_tile`: SIGNOFF PASS, 28 checks (run tile-10). The same layout passed under the release bars in run clean-01.
+- `cps_top`: SIGNOFF PASS, 30 checks, with the SRAMs as outline-only black boxes (run top-14, with `--record`; not
+  under the release bars). runs/signoff.csv holds its figures.
+- Own checks other than stages pass (run own-14): fan-out 24, SLVT (tile 8.69%, top 10.48%), both floorplans (tile
+  59.9%, top 52.0%) and scan targets, four-state reset, scan shift at both levels, flat timing (+9.6 ps setup at SS,
+  +5.4 ps hold at FF).
 - The specification, interface, design review, reference model and the ten-run bench. Coverage (tile 99.7% of lines
   and 99.5% of branches), mutants and the bench run in CI at both levels.
-- The reset faults of release 1.0 in the crossing. A table command that the APB master holds open through `presetn`
-  now completes with an error and is not done again, and neither domain acts on the other's power-up state. The
-  crossing bench (tb/crossing_tb.sv) holds a commit and a read open at 41 phases and powers up 16 random start states
-  with both clocks and with `pclk` stopped: 116 of 116 runs pass on main, and 88 of 116 fail on release 1.0's RTL.
-  The bounds bench holds the interface's wait and recovery bounds over 240 clock phases. Both run in CI.
-- The interface and specification state the design's behaviour at resets, in the crossing and at other `pclk` periods
-  (wait bounds, recovery time, power-up order, the bank when both resets fall close together).
+- The crossing at its resets: a table command that the APB master holds open through `presetn` completes with an
+  error and is not done again, and neither domain acts on the other's power-up state. The crossing bench passes 116
+  of 116 runs, and the bounds bench holds the interface's wait and recovery bounds over 240 clock phases (record
+  top-14-crossing). Both run in CI.
+- The interface and specification state the design's behaviour at resets, in the crossing and at other `pclk`
+  periods (wait bounds, recovery time, power-up order, the bank when both resets fall close together).
 - The own stage check places every register of the tile in a stage or a listed group, or fails (bad case in
-  tests/unit/test_checks.sh). The edge unit's three groups that break the naming rule are now measured.
+  tests/unit/test_checks.sh).
 - Both outlines are sized for the cells that the routed designs hold: tile die 13,810.2 um2 (goal at most 14,000),
-  top die 258,598 um2 (goal at most 262,000). Both floorplan checks pass: tile 59.9%, top 52.0% (run own-14).
-- `cps_tile`: SIGNOFF PASS, 28 checks (run tile-10; under the release bars in clean-01, same layout).
-- `cps_top`: SIGNOFF PASS, 30 checks, on the layout of the mended RTL, with the SRAMs as outline-only black boxes
-  (run top-14). runs/signoff.csv holds its figures.
-- Own checks other than stages pass (run own-14): fan-out 24, SLVT (tile 8.69%, top 10.48%), both floorplans and
-  scan targets, four-state reset, scan shift at both levels, flat timing (+9.6 ps setup at SS, +5.4 ps hold at FF).
+  top die 258,598 um2 (goal at most 262,000).
 - `make handoff` and `make handoff-check` write and read back each level's hand-off (runs handoff-01 to handoff-04;
   handoff-04 at the release commit). The integration notes are in doc/integration.rst.
-- CI (`.ci/run` on a fresh clone with an empty HOME): on a994bc3, every step passed (23.6 min of steps in all, niced beside the top's run; the first four in one run
-  and the rest step by step after it was stopped to spare memory).
+- CI (`.ci/run` on a fresh clone with an empty HOME) passed on commit 713010f in 1,205 s.
 
 Open:
 
 - The own stage check fails on the routed tile: `edge_hold_right` fills 41.2% of the period, under the 70% target
   (run tile-10). The register holds the edge's shifted coefficient, a select without an adder. The tile is kept as
-  released, since a fix changes its base layers; the miss is in signoff/pending under a key of the project's own.
-- The new top layout has had no run under the release bars, and no hand-off has been built from it. The hand-off
-  views and the integration notes' figures are of release 1.0's layout (runs clean-01, handoff-04).
+  released, since a fix changes its base layers; the miss stands in signoff/pending under the key `stages`.
+- The top layout of run top-14 has had no run under the release bars, and no hand-off has been built from it. The
+  hand-off views and the integration notes' figures are of release 1.0's layout (runs clean-01, handoff-04).
+- No bench puts `rst_n` against a CTRL or TABLE_CMD access in progress, or a second `presetn` against an access that
+  started during a recovery. The interface's statements on both rest on the handshake's steps (verification document,
+  section "Crossing benches").
 - The crossing bench's random power-ups start both reset synchronizers at 1, because the simulator draws a start
   state without the clears that a synchronizer drawn at 0 would hold, and applies an asynchronous clear only at its
   edge. The stopped-clock power-up of a synchronizer drawn at 0 is therefore not simulated as drawn.
