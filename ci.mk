@@ -6,7 +6,7 @@ CI_DIR = $(BUILD_DIR)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # in this order, up to the first that fails
-CI_STEPS := model cases unit-fp function-tile function-top crossing place-tile check-floorplan-tile equivalence-tile \
+CI_STEPS := model cases unit-fp function-tile function-top search64 crossing place-tile check-floorplan-tile equivalence-tile \
 	early-tile early-top $(if $(wildcard tests/unit/test_checks.sh),own-checks)
 
 # Each step runs in a make of its own with its output in CI_DIR/logs, and only its verdict and time are printed.
@@ -51,6 +51,26 @@ ci-function-tile:
 
 ci-function-top:
 	signoff run signoff/cps_top.toml -j 12 --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff/cps_top.function
+
+# The bench at SEARCH_WIDTH = 64 (tools/bench.mk), then its bad case: with the key array of the sample search's
+# four-way join declared one part short, the copy must differ from rtl/ in two lines and a run must fail.
+SEARCH64_BAD_FILE := cps_sample_search.sv
+SEARCH64_BAD := s/\[JOINS-1:0\]\(\[KEY_BITS-1:0\]    key = srch_s2_key;\)/[JOINS-1:1]\1/
+
+ci-search64:
+	$(MAKE) --no-print-directory bench-search64 SEARCH64_DIR=$(CI_DIR)/search64
+	@if $(MAKE) --no-print-directory bench-search64 SEARCH64_DIR=$(CI_DIR)/search64-bad \
+	    SEARCH64_EDIT_FILE=$(SEARCH64_BAD_FILE) SEARCH64_EDIT='$(SEARCH64_BAD)' > $(CI_DIR)/search64-bad.log 2>&1; then \
+	    cat $(CI_DIR)/search64-bad.log; echo "bad case: every run passed with the join's key array one part short"; \
+	    exit 1; \
+	fi; \
+	grep '^search64 copy' $(CI_DIR)/search64-bad.log; \
+	failed=$$(grep -cE '^[a-z_]+ +poppy +FAIL ' $(CI_DIR)/search64-bad.log || true); \
+	if ! grep -q '^search64 copy in .*: 2 lines changed' $(CI_DIR)/search64-bad.log || [ "$$failed" -eq 0 ]; then \
+	    cat $(CI_DIR)/search64-bad.log; echo "bad case: the edited copy was not made, or no run failed on it"; \
+	    exit 1; \
+	fi; \
+	echo "bad case caught: $$failed of 10 runs fail with the join's key array one part short"
 
 # resets in the clk/pclk crossing, and the APB wait and recovery bounds
 ci-crossing:
