@@ -65,7 +65,7 @@ ci-search64:
 	    exit 1; \
 	fi; \
 	grep '^search64 copy' $(CI_DIR)/search64-bad.log; \
-	failed=$$(grep -cE '^[a-z_]+ +poppy +FAIL ' $(CI_DIR)/search64-bad.log || true); \
+	failed=$$(grep -cE '^[a-z_]+ +[a-z]+ +FAIL ' $(CI_DIR)/search64-bad.log || true); \
 	if ! grep -q '^search64 copy in .*: 2 lines changed' $(CI_DIR)/search64-bad.log || [ "$$failed" -eq 0 ]; then \
 	    cat $(CI_DIR)/search64-bad.log; echo "bad case: the edited copy was not made, or no run failed on it"; \
 	    exit 1; \

@@ -35,3 +35,4 @@ handoff-04,both,handoff,,,,,,,ad8fab4,make handoff handoff-check in clean-01's c
 tile-10,cps_tile,signoff,2.9,0,9.0,,0,7787,9d2c993,tile rebuilt from the released RTL byte-identical to clean-01; stage check on every register: 27 stages lowest 41.2% (edge_hold_right); SIGNOFF PASS 28 (plain run)
 top-14,cps_top,signoff,11.9,0,5.4,,0,8764,a994bc3,top laid out again on the mended crossing RTL (flow ECO +10.7/+5.4 ps; SLVT 10.5%); SIGNOFF PASS 30 with --record; port skew 29.8 ps; TT edge 32.1 ps; IR 0.74%; 133.4 mW
 own-14,both,own-checks,9.6,,5.4,,,,a994bc3,make own-checks on tile-10 and top-14: 9 passed; stages fail at 41.2%; flat +9.6 ps setup SS and +5.4 ps hold FF; SLVT tile 8.69% top 10.48%
+search64-01,cps_top,bench,,,,,,,1b4e178,make ci-search64 on a fresh clone: ten runs pass at SEARCH_WIDTH = 64 (latency 34); the join's key array one part short fails all ten (13 to 817 checks); at 32 the same edit passes

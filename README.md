@@ -18,7 +18,8 @@ ad8fab4 (doc/release.rst), signed off at both levels under the release bars in r
 commit (`git checkout ad8fab4`, then `make signoff`). On main the top's RTL differs from release 1.0 in the clk/pclk
 crossing's resets, and the top is laid out from it by the same flow and ECO scripts. The tile's RTL and layout are
 release 1.0's. The figures below come from runs tile-10, top-14 and own-14 on commit a994bc3 (records in runs/);
-RTL, constraints and flow are the same at the head of main.
+RTL, constraints and flow are the same at the head of main. The bench at `SEARCH_WIDTH` = 64 is run search64-01 on
+commit 1b4e178.
 
 Closed:
 
@@ -30,6 +31,9 @@ Closed:
   +5.4 ps hold at FF).
 - The specification, interface, design review, reference model and the ten-run bench. Coverage (tile 99.7% of lines
   and 99.5% of branches), mutants and the bench run in CI at both levels.
+- The bench at `SEARCH_WIDTH` = 64, the package parameter's other supported value: its ten runs pass against the same
+  cases, and a copy whose four-way join declares its key array one part short fails all ten (run search64-01). CI
+  runs both (step search64).
 - The crossing at its resets: a table command that the APB master holds open through `presetn` completes with an
   error and is not done again, and neither domain acts on the other's power-up state. The crossing bench passes 116
   of 116 runs, and the bounds bench holds the interface's wait and recovery bounds over 240 clock phases (record
@@ -63,6 +67,8 @@ Open:
 - Every figure that involves the SRAMs rests on their typical-only view derated by 10%, and is an estimate.
 - The tile's rtl check rests on random cycles for 374 of 25,696 compare points (35 product-register bits under
   [[retimed]]).
+- At `SEARCH_WIDTH` = 64 only the ten bench runs are made: no coverage figure, no mutant draw (the draws are made at
+  32 and miss the sample search's blocks for 64), no synthesis or layout.
 - Surviving mutants of the kinds that the verification document lists (changing no port value) are not killed by
   any test; each draw shows a few.
 - The GDS of each level differs from build to build in the library's and structures' time stamps only.
@@ -118,6 +124,7 @@ Yosys, KLayout) with the ASAP7 platform under `$FLOW_HOME`, Python 3.11 with pyt
 |---|---|
 | `make ci` | the test command of every landing (see below) |
 | `make bench-verilator` | the ten bench runs in Verilator; `make bench` runs them in the simulator |
+| `make bench-search64` | the ten bench runs in the simulator on a copy of the RTL with `SEARCH_WIDTH` = 64 |
 | `make place-tile` | tile from RTL through synthesis, floorplan, scan, power grid and placement |
 | `make route-tile eco-tile views-tile gds-tile` | tile clock tree, routing, ECO, hand-off views and GDS |
 | `make place-top`, `make route-top`, `make eco-top` | the top on the tile's views |
@@ -130,7 +137,7 @@ Yosys, KLayout) with the ASAP7 platform under `$FLOW_HOME`, Python 3.11 with pyt
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 `make ci` runs, in order: the model's self-checks, the regeneration of the cases (byte-identical), the FP32 unit bench,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the crossing and bounds benches, the tile's flow through placement (it stops on an
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the ten bench runs at `SEARCH_WIDTH` = 64 and their bad case, the crossing and bounds benches, the tile's flow through placement (it stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply), the floorplan
 and scan check of the placed tile, the equivalence of that netlist with the RTL, `signoff run --early` at both levels,
 and the bad cases that each own check must fail. Its last line counts the steps passed and failed.
