@@ -46,7 +46,7 @@ Closed:
   top die 258,598 um2 (goal at most 262,000).
 - `make handoff` and `make handoff-check` write and read back each level's hand-off (runs handoff-01 to handoff-04;
   handoff-04 at the release commit). The integration notes are in doc/integration.rst.
-- CI (`.ci/run` on a fresh clone with an empty HOME) passed on commit 713010f in 1,205 s.
+- CI (`.ci/run` on a fresh clone with an empty HOME) passed on commit 5b01d5a, 13 of 13 steps, in 817 s.
 
 Open:
 
